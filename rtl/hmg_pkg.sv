@@ -3,12 +3,14 @@
 package hmg_pkg;
 
   // Clusters kept per pixel
-  localparam int K_CLUSTERS = 3;
+  localparam int K_CLUSTERS = 4;
 
   // Frame timing in core cycles
   localparam int FRAME_DELAY = 8;
   localparam int MIN_FRAME = 256;
-  localparam int MIN_GAP = 280;
+  // The decoder refuses a frame start for 272 cycles, 8 fewer than the receiver's 280-cycle
+  // gap, because a range switch inside the gap can cost the clock tree up to 8 edges.
+  localparam int MIN_GAP = 272;
 
   // Tile to top list transport
   localparam int LIST_FIFO_DEPTH = 16;

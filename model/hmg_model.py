@@ -3,10 +3,10 @@
 from dataclasses import dataclass, field
 
 # Parameters
-K_CLUSTERS = 3
+K_CLUSTERS = 4
 FRAME_DELAY = 8
 MIN_FRAME = 256
-MIN_GAP = 280
+MIN_GAP = 272
 LIST_LIMIT = 560
 
 # Sizes and widths

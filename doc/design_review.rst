@@ -1,0 +1,183 @@
+==========================
+Foxtrot-HMG design review
+==========================
+
+The architecture of Foxtrot-HMG was reviewed before design work. Findings R1
+to R12 come from a first review and S1 to S3 from a second. Each finding was
+shown with a failing case, and the fix is part of the Foxtrot-HMG
+specification. Tests named +test=... are runs of the top testbench
+(tb/hmg_top_tb.sv). The status column gives what the project holds for the
+covering test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 20 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - An event reads its bin three edges before it writes it, so an event
+       three cycles behind a same-bin event reads at that event's write edge.
+       Bins 20, 21, 22, 20 on one lane end with 1 in bin 20 instead of 2.
+     - high
+     - Four-way select in S4 forwards the results of the three older events,
+       youngest first, with the compares registered in S3. The sweep reads
+       through the same select. An assertion flags a same-edge read and
+       write whose read data is used.
+     - +test=forward (same-bin events 1 to 5 cycles apart, patterns
+       b,b,x,b and b,x,b,b)
+     - test written, to run
+   * - R2
+     - With one set of header and peak registers, a readout stalled across
+       two frame ends sends one frame's list under the next frame's header.
+       A reset of one domain leaves the two sides disagreeing on bank
+       ownership.
+     - high
+     - Header and peak registers per bank, handed over with it. Each reset
+       starts a link reset in both domains, a readout in progress ends as
+       specified, and both sides restart with both banks free.
+     - +test=stall, +test=reset_core (rst_n with rd_ready low in header and
+       peak words), +test=reset_rd (rd_rst_n mid-frame and 0 to 3 cycles
+       after a last word)
+     - test written, to run
+   * - R3
+     - With every tile pin on the north edge, 135 to 191 nets cross the
+       40 um spine between T1 and T3, which has about 180 usable tracks.
+     - high
+     - Tile pins on the west edge, T0 mirrored MY, T3 mirrored MX, so only
+       T2's nets, the broadcast to T2 and the clock use the spine. Every
+       40 um cut is counted and kept under about 60%.
+     - scripts/cut_tracks.py, overflow map of the top's global route
+     - script written, to run. The first count puts channel A at 84%. Open,
+       settled with the top's global route (Foxtrot-HMG specification,
+       section Routing cuts).
+   * - R4
+     - A case analysis on range_sel or scan_mode stops at the first
+       synchronizer flop of a glitch-free mux. All three clocks then reach
+       every sink, and an SRAM read path timed between hclk_a and hclk_b
+       fails by about 3.6 ns.
+     - high
+     - Each mode sets its case analysis on the muxes' enable latch outputs
+       by instance pin.
+     - Timing runs of the constraints (in short_range no path from hclk_b,
+       only hclk_a at u_tile0/clk)
+     - constraints written, to run
+   * - R5
+     - hclk_a's phases are exactly 3.75 ns, so any rise and fall mismatch in
+       the buffers, muxes and trunk gives a phase under 3.75 ns at every tile
+       clock pin in an annotated run.
+     - high
+     - The 3.75 ns check is made in the mode-switch simulations without
+       delays. The static duty-cycle distortion is reported per tile clock
+       pin, the trunk uses matched inverter pairs, and sign-off checks pulse
+       width at every register and SRAM.
+     - tests/mode_switch_tb.sv (shortest phase per tile clk), clock report
+       per tile pin and mode
+     - to write
+   * - R6
+     - Four identical tiles decode a broadcast write alike, so a write to
+       lane 9's offset also sets lanes 1, 5 and 13.
+     - medium
+     - tile_id input tied to the instance number, and the tile takes a write
+       only when cfg_addr[3:2] equals it.
+     - +test=offsets (16 different offsets, a frame on every tile)
+     - test written, to run
+   * - R7
+     - Frame start and end reach the ingress some cycles after the frame
+       words, later in T2 than elsewhere. A bench driving every lane in every
+       cycle of the frame counts 15.95 events per cycle at 1,000-cycle
+       frames.
+     - medium
+     - One latency D = 8 for every tile, matched to T2. The pin cycles of a
+       frame are S + D to E + D - 1, and events per cycle are counted over
+       in-frame cycles.
+     - +test=workload (FIGURE events_per_cycle), +test=window (lanes 0 and 8
+       at S + D - 1, S + D, E + D - 1, E + D)
+     - test written, to run
+   * - R8
+     - The tile merge reads the kept clusters until about 510 cycles after
+       frame end. A following frame shorter than about 220 cycles starts its
+       sweep and overwrites them.
+     - medium
+     - Frames last at least 256 core cycles, and the decoder is busy for
+       272 cycles after every FRAME_END, so the next sweep starts at E + 538
+       or later. A shorter frame is dropped and counted.
+     - +test=short_frames and +test=long_range (100, 150 and 200-cycle frames
+       at the minimum gap in both modes), full lists at K = 4 with 256-cycle
+       frames at the minimum gap
+     - test written, to run. Full-list case to write.
+   * - R9
+     - The core clock stops for up to about 40 ns after a range_sel change.
+       A frame or configuration word sent then is lost, and just after the
+       change words are launched on one clock and captured on the other.
+     - medium
+     - A switch window with no frame-stream or timestamp traffic around the
+       change. The decoder's busy time is 272 cycles, 8 below the receiver's
+       280-cycle gap, so the tree edges that a switch takes do not get the
+       next FRAME_START refused.
+     - tests/mode_switch_tb.sv (change moved across the last 10 cycles of the
+       gap and across a configuration write, FRAME_START 280 receiver cycles
+       after FRAME_END across a switch, both directions)
+     - to write
+   * - R10
+     - A glitch-free test mux releases its functional side only on edges of
+       the functional clock. With hclk_a and hclk_b held in scan shift,
+       scan_clk never reaches the tree, and the enables stay unknown.
+     - medium
+     - The mux enables are reset asynchronously, the core muxes by rst_n and
+       the readout test mux by rd_rst_n. scan_mode is static and changes only
+       with the clocks stopped and both resets asserted.
+     - Scan shift simulation from power-up through every chain, four-state
+       simulation (no tile clk unknown after reset)
+     - to come
+   * - R11
+     - With about 2.9 ns of insertion and pin-referenced delays, the 0.4 ns
+       minimum input delay would fail hold by about 1.9 ns on 161 port bits.
+       The budgets count from the mean clock arrival, so the case does not
+       arise.
+     - medium, no fault
+     - None needed. The specification and the integration notes state the
+       reference.
+     - Timing runs, hold at the fast and slow corners from ts_*, fs_* and
+       rd_ready in both functional modes after the clock tree
+     - constraints written, to run
+   * - R12
+     - The outline sum gives W = 3,605 um, not 3,604, and at 3,604 um T3
+       crosses into the notch by 0.4 um.
+     - low
+     - First estimate 3,606 x 1,803 um, redone from the first placed tile.
+     - scripts/check_floorplan.py (no cell, pin or wire in the notch)
+     - to write
+   * - S1
+     - If rst_n reset the readout test mux's enables, a core reset during a
+       readout would pass a short pulse to the readout tree and then stop it
+       with rd_valid high.
+     - high
+     - The readout test mux's enables are reset by rd_rst_n. scan_mode
+       changes only with both resets asserted.
+     - +test=reset_core (the readout goes on and completes the word),
+       four-state scan simulation
+     - test written, to run. Four-state simulation to come.
+   * - S2
+     - A short readout reset, such as a 5 ns rd_rst_n pulse while a range
+       switch has stopped the core clock, can leave the two sides
+       disagreeing about who owns a bank.
+     - high
+     - Each reset's request is held in its own domain until the other domain
+       acknowledges it.
+     - +test=reset_rd (short pulse), tests/mode_switch_tb.sv
+     - +test=reset_rd written, to run. Mode-switch bench to write.
+   * - S3
+     - A dropped short frame corrupts a neighbouring frame. A 100-cycle frame
+       2 ends while frame 1's clusters are still leaving the tiles, and its
+       sweep replaces them.
+     - medium
+     - The frame end carries frm_discard. The tiles sweep and clear, and the
+       extractors ignore the swept bins and keep the previous clusters. The
+       272-cycle busy time starts at a discarded FRAME_END too.
+     - +test=short_frames
+     - test written, to run

@@ -1,0 +1,1037 @@
+==========================
+Foxtrot-HMG specification
+==========================
+
+Design
+======
+
+Foxtrot-HMG merges the time-of-flight histograms of one 16-pixel macropixel
+of a stacked SPAD lidar receiver. The receiver's logic tier carries eight of
+these blocks, one per macropixel of a 128-pixel line sensor. Sixteen TDC lanes
+deliver up to 16 events per core cycle. Each event adds one to a 16-bit bin of
+its pixel's 256-bin histogram. After a frame ends, every histogram is read and
+cleared, each pixel keeps its K strongest five-bin clusters, and the cluster
+bins of all 16 pixels are merged into one list of at most 256 (bin, 20-bit sum)
+entries. The top picks the four strongest peaks of that list and hands the
+frame to a 32-bit valid/ready readout that runs on its own clock.
+
+The block is built in IHP SG13G2 and signed off at the slow corner (1.08 V,
+125 C) at 133.33 MHz. It has two levels. Four identical hardened tiles
+(hmg_tile, about 15,000 cells at first synthesis and four 256x16 SRAMs
+each) serve four pixels
+each, and the top (hmg_top, about 9,000 cells and two 256x32 SRAMs) holds the
+clocking, the frame-stream decoder, the merge, the peak picker, the frame
+buffer and the readout. Tile t serves lanes 4t to 4t+3.
+
+You find the ports and registers, and the outcome wherever two requests
+meet, in the Foxtrot-HMG interface. The function, the pipeline, the clocking
+and the floorplan are defined here, with the sizes and margins that follow
+from them.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Instance
+     - Module
+     - Function
+   * - u_clk
+     - hmg_clk_rst
+     - Core clock muxes (range and test), readout test mux, one reset
+       synchronizer per domain.
+   * - u_dec
+     - hmg_frame_decoder
+     - Decodes the frame stream, keeps the frame state, the busy time and
+       the error and short-frame counters.
+   * - u_bcast
+     - hmg_bcast_pipe
+     - Carries frame, configuration and reset to the four tiles through a
+       register pipeline of fixed depth.
+   * - u_tile0 to u_tile3
+     - hmg_tile
+     - Hardened tile, see the tile units below.
+   * - u_fifo0 to u_fifo3
+     - hmg_list_fifo
+     - One list FIFO of LIST_FIFO_DEPTH entries per tile, returns one credit
+       per word popped.
+   * - u_merge
+     - hmg_top_merge
+     - Merges the four tile lists by bin and sums equal bins into 20 bits.
+   * - u_peak
+     - hmg_peak_picker
+     - Keeps the four strongest peaks of the merged list.
+   * - u_fb
+     - hmg_frame_buffer
+     - Two banks (u_bank0, u_bank1, hmg_sram_2p256x32), each with its own
+       header and peak registers, and the ownership handshake.
+   * - u_rd
+     - hmg_readout
+     - Reads a bank on rd_clk and sends header, counts, peaks and list.
+   * - u_ingress
+     - hmg_ingress
+     - Registers the lanes at the tile pins, adds the offsets, applies the
+       frame window and the range check.
+   * - u_hist0 to u_hist3
+     - hmg_hist_unit
+     - One pixel's histogram in a 256x16 SRAM (u_ram, hmg_sram_2p256x16),
+       read-modify-write with forwarding, and the sweep.
+   * - u_extract0 to u_extract3
+     - hmg_cluster_extract
+     - One pixel's K strongest clusters from the swept bins.
+   * - u_tmerge
+     - hmg_tile_merge
+     - Merges the four pixel streams by bin into the tile list (18-bit
+       counts), sends it under credits.
+   * - u_ctrl
+     - hmg_tile_ctrl
+     - Frame state, offset registers, sequencing of sweep, extraction and
+       merge.
+
+The SRAMs, clock gates and synchronizers sit behind wrappers. The SRAM
+wrappers tie BIST_EN low, the bit masks high, A_DLY and B_DLY high and the
+BIST inputs low. Port A of the 256x16 reads and port B writes, both on the
+core clock. Port A of the 256x32 writes on the core clock and port B reads on
+the readout clock. The clock gate wrapper (hmg_clk_gate) is built on
+sg13g2_slgcp_1 with scan_en as its test enable.
+
+Every signal between the top's logic and a tile is registered on both sides of
+the boundary. The exceptions are the clock, tile_id (tied to the instance
+number), scan_en and the scan chain pins, and the timestamp lanes, which run
+from the top's ports straight to the tile's input registers.
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Name
+     - Value
+     - Meaning
+   * - K_CLUSTERS
+     - 4
+     - Clusters kept per pixel (2 to 4 accepted).
+   * - FRAME_DELAY
+     - 8
+     - D, core cycles from the frame-stream input register to the frame
+       window at the tile's input register.
+   * - MIN_FRAME
+     - 256
+     - Shortest accepted frame in core cycles.
+   * - MIN_GAP
+     - 272
+     - Busy time of the decoder in core cycles.
+   * - LIST_FIFO_DEPTH
+     - 16
+     - Entries of each list FIFO, and credits of each tile.
+   * - TILE_CHAINS
+     - 2
+     - Scan chains per tile.
+
+K is the value from 2 to 4 whose tile cell count at first synthesis comes
+nearest the estimate of 14,000 cells. The tile was synthesized alone, with
+its four SRAMs and clock gates, before scan and layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - K
+     - Cells
+     - Flops
+   * - 2
+     - 9,386
+     - 2,324
+   * - 3
+     - 12,263
+     - 2,776
+   * - 4
+     - 15,129
+     - 3,228
+
+K = 4 comes nearest and is used. The merged list and the list latency grow
+with K (see List latency).
+
+Frames
+======
+
+Frame stream
+------------
+
+The receiver sends frame boundaries and configuration writes on fs_valid and
+fs_data, sampled on the core clock. A word is taken when fs_valid is high, and
+its type is fs_data[15:12].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 32 40
+
+   * - Type
+     - Word
+     - Payload
+     - Action
+   * - 0x1
+     - FRAME_START
+     - [11:0] frame number
+     - Starts a frame.
+   * - 0x2
+     - FRAME_END
+     - [11:0] ignored
+     - Ends the frame.
+   * - 0x3
+     - CFG_ADDR
+     - [7:0] register address
+     - First word of a configuration write.
+   * - 0x4
+     - CFG_DATA
+     - [7:0] data, [11:8] ignored
+     - Second word, the write takes place with it.
+   * - other
+     -
+     -
+     - Ignored and counted as an error.
+
+A FRAME_START is accepted outside a frame when the decoder is not busy. A
+FRAME_END is accepted in a frame. A CFG_ADDR followed by a CFG_DATA as the
+next taken word writes register [7:0] with data [7:0], and is accepted only
+outside a frame. Registers 0x00 to 0x0F hold the signed offsets of lanes 0 to
+15, and writes to 0x10 to 0xFF are ignored. Every refused word adds one to the
+8-bit error counter, which saturates and is cleared only by rst_n. The cases
+are listed in the Foxtrot-HMG interface, section Frame stream.
+
+Configuration writes travel to the tiles over the broadcast pipeline in order
+with the frame words, so a write takes effect at the ingress D cycles after it
+is sampled. Because writes are refused in a frame, the offsets are constant
+over every frame window. A tile takes a write when cfg_addr[3:2] equals its
+tile_id.
+
+Frame window
+------------
+
+Let S be the core cycle at which FRAME_START is sampled at the top's input
+register and E the cycle of the accepted FRAME_END. An event sampled by a
+tile's input register at cycle n belongs to the frame when
+
+    S + D <= n < E + D,   with D = FRAME_DELAY = 8.
+
+D is the depth of the path from the frame-stream register to the ingress of
+the farthest tile (T2), and the three nearer tiles are padded to it. A frame
+therefore holds exactly E - S cycles of events on every lane. Events outside
+every frame are dropped.
+
+A frame must last at least MIN_FRAME = 256 cycles (E - S >= 256). A shorter
+frame is discarded. The decoder sends the frame end with frm_discard set, the
+tiles sweep and clear their histograms, and the extractors ignore the swept
+bins and keep the previous frame's clusters. No list and no readout frame is
+produced, and the 8-bit short-frame counter (saturating, cleared only by
+rst_n) adds one.
+
+The limit follows from the tile list. The next frame ends at
+E + 272 + 256 = E + 528 at the earliest, and its sweep, which replaces the
+kept clusters, starts at E + 538 or later. A tile sends its last list word
+before the top merge takes it, which is before the merged list ends at about
+E + 535 (see List latency below). At K = 4 this leaves only a few cycles, so
+the testbench must check full lists with 256-cycle frames at the minimum
+gap.
+
+Busy time
+---------
+
+The decoder is busy for MIN_GAP = 272 core cycles after the core logic leaves
+reset and after every FRAME_END it accepts, discarded frames included. A
+FRAME_START sampled at cycle c is refused while c - c_end < 272, where c_end is
+the cycle of that FRAME_END or the first cycle out of reset.
+
+The busy time covers the sweep. Bin 0 enters the sweep at E + 10, and the
+last zero is written at about E + 271 at the histogram unit. The next frame's
+first event is sampled at the tile pin at E + 272 + 8 at the earliest and
+reads its bin two cycles later, at E + 282, which leaves about 11 cycles.
+
+The receiver keeps its frame gap of at least 280 core cycles. The 8 cycles
+above the busy time are left for the clock edges that a range switch in the
+gap can take from the tree (see Range switch).
+
+Histograms
+==========
+
+Offsets, range and saturation
+-----------------------------
+
+The ingress adds the lane's offset (signed 8-bit two's complement, -128 to
+127, reset 0) to the 8-bit bin. An event whose corrected bin lies outside 0 to
+255 is dropped and counted nowhere. Offsets in use are those written before
+the FRAME_START (see Frame stream). Counts are 16 bits and
+saturate at 65,535.
+
+Pipeline
+--------
+
+Each histogram unit takes at most one event per cycle. For an event e sampled
+at the tile pin at cycle n, the stages are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Edge
+     - Stage
+     - Action
+   * - n
+     - pin
+     - ts_valid and ts_bin of the lane registered at the tile pin.
+   * - n + 1
+     - S1
+     - Offset added, range and frame window checked.
+   * - n + 2
+     - S2
+     - Bin registered as the read address of port A (the read).
+   * - n + 3
+     - S3
+     - Read data captured in a register at the macro pins, the three bin
+       compares registered.
+   * - n + 4
+     - S4
+     - Count selected, incremented with saturation and registered.
+   * - n + 5
+     - S5
+     - Count written through port B.
+
+Ingress to SRAM write is five cycles, within the limit of six.
+
+Forwarding
+----------
+
+Event e reads at edge n + 2. Same-pixel events sampled at n - 1, n - 2 and
+n - 3 write at edges n + 4, n + 3 and n + 2, so the read cannot see them and
+their results are forwarded. Events at n - 4 or earlier have written by edge
+n + 1, and the read sees them. The S4 select takes, in this order:
+
+#. the result of the event at n - 1, if its bin is equal,
+#. else the result of the event at n - 2, if its bin is equal,
+#. else the result of the event at n - 3, if its bin is equal,
+#. else the read data.
+
+The results of n - 2 and n - 3 are held in two registers after their write.
+The compares are made in S3 and registered, so S4 holds only the four-way
+select and the increment. A read and a write of one address at one edge are
+never relied on, and an assertion in the histogram unit flags such a pair
+whose read data is then selected.
+
+For example, bins 20, 21, 22 and 20 on one lane at cycles 0 to 3: the fourth
+event reads bin 20 at edge 5, the edge at which the first event writes it. The
+select takes the first event's result (1) and the fourth writes 2.
+
+Sweep
+-----
+
+From cycle E + D the histogram unit feeds bins 0 to 255 in order through the
+same pipeline, one per cycle. At S4 the selected count, forwarded or read,
+goes to the extractor, and zero is written at S5. Events of the last three
+in-frame cycles are therefore counted. After a reset the tile runs the same
+sweep on all 256 bins before the first frame, and the extractors ignore it.
+
+Clusters
+========
+
+The window sum of bin b is
+
+    W(b) = c(b-2) + c(b-1) + c(b) + c(b+1) + c(b+2),
+
+where c(x) is the count of bin x and 0 outside 0 to 255. W needs 19 bits
+(5 x 65,535 = 327,675). Bin b is a candidate when W(b) > 0, W(b) > W(b-1) and
+W(b) >= W(b+1), with W(-1) and W(256) taken as 0. In a plateau the leftmost
+bin wins. The extractor keeps the K candidates with the largest W, and ties go
+to the lower bin.
+
+A kept cluster at b covers bins max(b-2, 0) to min(b+2, 255). Kept clusters
+may overlap, and a bin covered twice is output once with its count once. Bins
+with count 0 are not output. The pixel stream is the union of the kept
+clusters' bins in ascending order, with their counts, so a pixel contributes
+at most 5K bins.
+
+Lists and merge
+===============
+
+The tile merge merges its four pixel streams by bin and sums equal bins into
+18 bits (4 x 65,535 = 262,140). The tile list is the ascending list of
+(bin, count) words followed by one end word (lst_end, with bin and count 0).
+An empty list is the end word alone. A tile sends one word per cycle at most,
+and only with a credit in hand. It starts with LIST_FIFO_DEPTH credits after
+reset and gets one back for every word popped from its FIFO at the top.
+
+The top merge is the one-cycle select loop: four-way minimum of the head bins,
+match of equal heads, and pop. Equal bins are summed into 20 bits
+(16 x 65,535 = 1,048,560) in a pipeline after the loop. It produces one merged
+bin per cycle. The merged list holds at most 256 entries, because 16 x 5K
+(320 at K = 4) exceeds the number of bins.
+
+Peaks
+=====
+
+A peak is a merged-list entry (b, s) with s > s(b-1) and s >= s(b+1), where a
+bin absent from the list has sum 0. The four peaks with the largest s are
+reported in descending s, and ties go to the lower bin first. Peak words
+that are not used carry valid 0 and all other bits 0.
+
+Frame buffer and readout
+========================
+
+Banks
+-----
+
+The frame buffer has two banks. Each holds one frame's merged list in its
+256x32 SRAM, and has its own header and peak registers, which are not reset.
+The core takes a free bank when the merged list of a frame starts (its first
+word, or its end word for an empty list). It writes the list through port A,
+then the peaks and the header, and hands the bank to the readout. Banks are
+handed over in frame order. If no bank is free when a list starts, the list is
+thrown away and the 8-bit overflow counter (saturating, cleared only by rst_n)
+adds one. The readout reads a bank it owns through port B and hands it back
+after the last word has moved. A bank's SRAM is therefore never written and
+read at once.
+
+Ownership handshake
+-------------------
+
+Ownership of each bank crosses between the core and readout domains with a
+synchronized request and acknowledgment. The handshake is reset through a link
+reset that either domain's reset starts:
+
+#. The reset's assertion sets a request flop in its own domain
+   asynchronously, so a pulse of any width is caught.
+#. The other domain sees the request through a two-flop synchronizer, resets
+   its side of the handshake and raises its acknowledgment.
+#. The requester drops its request when it sees the acknowledgment.
+#. The other domain drops the acknowledgment when the request has fallen,
+   and both sides leave link reset when they see the acknowledgment low.
+
+While in link reset the core offers no bank and the readout reads none, and
+both sides leave it with both banks free. Each side acts within four cycles of
+its own clock after the other side's request or acknowledgment changes.
+
+Readout words
+-------------
+
+A frame is read out as 6 + N words, where N (0 to 256) is the number of list
+entries. A word moves when rd_valid and rd_ready are high at a rising edge of
+rd_clk. Once rd_valid is high it stays high with rd_data unchanged until the
+word moves, except at rd_rst_n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Word
+     - Bits
+   * - 0 header
+     - [31:28] 0xA, [27:16] frame number, [15:7] N, [6:0] 0
+   * - 1 counts
+     - [31:24] short-frame count, [23:16] overflow count, [15:8] error count,
+       [7:0] 0
+   * - 2 to 5 peaks
+     - [31] valid, [30:28] 0, [27:20] bin, [19:0] sum
+   * - 6 to 5 + N list
+     - [31:28] 0, [27:20] bin, [19:0] sum, in ascending bin order
+
+The counts word carries the three counters as they stood at the accepted
+FRAME_END of the frame (cycle E). The decoder latches them into a snapshot at
+E, the snapshot is carried with the frame number, and the frame buffer copies
+it into the bank's counts register when the frame's list starts. A frame
+dropped for lack of a bank therefore shows in the counts word of a later
+frame. The readout sends one word per rd_clk cycle while rd_ready is
+high.
+
+Resets
+======
+
+rst_n resets the core domain, which includes the tiles, and rd_rst_n resets
+the readout domain. Both assert asynchronously and release through a
+two-flop synchronizer on their own clock. The top sends the tiles a
+synchronous reset through the same depth as the broadcast, and the top's own
+core logic uses a copy delayed to match, so the top and every tile leave reset
+on the same edge. The core logic leaves reset at most 24 cycles of the
+selected clock after rst_n rises. This covers the restart of the clock muxes,
+the synchronizer and the reset pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - State
+     - rst_n alone
+     - rd_rst_n alone
+   * - Frame in progress, or ended and not yet handed over
+     - Lost. Frame state, histograms (cleared by the sweep after reset),
+       FIFOs, merge and all three counters clear.
+     - Not affected until its list starts (see the two rows below).
+   * - Readout in progress
+     - A word already offered is completed when rd_ready takes it, then
+       rd_valid stays low. The rest of that frame and any frame waiting in
+       the other bank are not sent.
+     - rd_valid falls at once. The frame being read and any frame waiting
+       are lost and not counted.
+   * - Core writing a bank
+     - Lost with the core state.
+     - The frame is thrown away when the core enters link reset, and not
+       counted.
+   * - Frame list starting during link reset
+     - Finds no free bank and counts as overflow. This happens only when the
+       receiver still holds the offered word after the core has left reset.
+     - Finds no free bank and counts as overflow.
+   * - Clocks
+     - The core clock stops while rst_n is low. rd_clk keeps running.
+     - The readout clock stops while rd_rst_n is low. The core clock keeps
+       running.
+   * - After the reset
+     - Both sides restart with both banks free.
+     - Both sides restart with both banks free.
+
+Under rst_n the readout enters link reset only after the offered word has
+moved, so the core stays in link reset as long as the receiver holds rd_ready
+low on that word. The readout sees a core reset within four
+rd_clk cycles, and words that move before then are sent normally.
+
+No port accepts a transfer while the logic behind it is in reset. Frame-stream
+words and timestamp events are ignored while the core logic or its reset
+pipeline is in reset, and rd_valid is low while the readout is in reset or in
+link reset, apart from the offered word above.
+
+Clocks and modes
+================
+
+Clock structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 22 52
+
+   * - Clock
+     - Period
+     - Source
+     - Reaches
+   * - hclk_a
+     - 7.5 ns
+     - pad, short range
+     - Core tree through both core muxes.
+   * - hclk_b
+     - 10 ns
+     - pad, long range
+     - Core tree through both core muxes.
+   * - rd_clk
+     - 10 ns
+     - pad, readout
+     - Readout tree through its test mux.
+   * - scan_clk
+     - 40 ns
+     - pad, test
+     - Both trees through the test muxes.
+
+The core clock is gfmux(gfmux(hclk_a, hclk_b, range_sel), scan_clk,
+scan_mode), and the readout clock is gfmux(rd_clk, scan_clk, scan_mode). One
+tree behind the muxes clocks the top's core registers, the four tiles and port
+A of the frame buffer. The clocks are asynchronous to each other, and hclk_a
+and hclk_b are exclusive behind the range mux. The constraints define exactly
+the four port clocks and no generated clocks.
+
+Each glitch-free mux (hmg_clk_gfmux, instances u_clk/u_mux_range,
+u_clk/u_mux_core_test and u_clk/u_mux_rd_test) has per side two flops that
+synchronize the request (side 0: not sel and not en1, side 1: sel and not
+en0), a latch transparent while that side's clock is low that gives the
+enable en0 or en1, an AND gate per side and an OR gate. A case analysis placed
+on range_sel or scan_mode would stop at the first synchronizer flop, so each
+mode sets it on the latch outputs u_en0/Q and u_en1/Q of each mux instead.
+The two core muxes are reset by rst_n and the readout test mux by rd_rst_n, so
+a core reset never stops the readout clock. With the enables reset to 0 the
+selected side turns on after two edges of its own clock, so scan shift needs
+no functional clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 12 40
+
+   * - Mode
+     - range_sel
+     - scan_mode
+     - scan_en
+     - Core and readout trees
+   * - short_range
+     - 0
+     - 0
+     - 0
+     - hclk_a at 7.5 ns, rd_clk
+   * - long_range
+     - 1
+     - 0
+     - 0
+     - hclk_b at 10 ns, rd_clk
+   * - scan_shift
+     - any
+     - 1
+     - 1
+     - scan_clk at 40 ns on both
+
+scan_mode is a static test select. It changes only with the clocks stopped and
+both rst_n and rd_rst_n asserted.
+
+Range switch
+------------
+
+range_sel changes only in the frame gap. fs_valid and every ts_valid must be
+low from 8 cycles of the old clock before the change until 8 cycles of the new
+clock after the new clock reaches the tree. The old clock leaves the tree
+within 3.5 of its own cycles after the change, and the new one reaches it within 4 of
+its own cycles after that (two synchronizer flops, one cycle for a flop that
+resolves late, and the latch). That is at most 9 cycles of the new clock in
+either direction (66 ns from hclk_a to hclk_b, 65 ns back), and the tree
+stops for at most about 45 ns. A receiver that cannot observe the tree must
+therefore keep the traffic low until 17 cycles of the new clock after the
+change.
+
+The busy time counts the edges that reach the tree, and the gap includes the
+switch. Across a switch the tree can see up to 8 fewer edges than the
+receiver counts on its own clocks. A receiver gap of 280 cycles therefore
+still gives the tree at least 272 edges, the busy time. The switch window
+(8 cycles before the change and 17 after it) fits in the gap, and a sweep
+that is still running only pauses while the tree is stopped.
+
+The muxes never give a clock phase under 3.75 ns at a tile clock pin. This is
+checked in the mode-switch simulations without delays. The static duty-cycle
+distortion of the tree is reported by timing analysis for every tile clock
+pin, and the trunk uses matched inverter pairs to keep it small.
+
+Timing budgets
+==============
+
+Every port delay counts from the mean clock arrival at the registers of that
+port, so the insertion delay of the tree does not move the input hold window.
+Setup uncertainty is 3% of the period and hold uncertainty 50 ps. Timing
+uses a 5% derate on cells and nets, early and late.
+
+SRAM read path
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 10 18 16 20
+
+   * - Read port
+     - Clock
+     - Period
+     - Clock to output, derated
+     - Uncertainty
+     - Left
+   * - 256x16 port A
+     - hclk_a
+     - 7.5 ns
+     - 5.1 x 1.05 = 5.36 ns
+     - 0.225 ns
+     - 1.92 ns
+   * - 256x16 port A
+     - hclk_b
+     - 10 ns
+     - 5.36 ns
+     - 0.30 ns
+     - 4.35 ns
+   * - 256x32 port B
+     - rd_clk
+     - 10 ns
+     - 5.3 x 1.05 = 5.57 ns
+     - 0.30 ns
+     - 4.14 ns
+
+At 7.5 ns the 1.92 ns left must cover the capture register's setup time, the
+wire from the macro pin and the local skew between macro and register. Every
+DOUT is therefore captured in a register placed at the macro pins with no
+logic in between.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 32
+
+   * - Ports
+     - Mode
+     - Delay outside, max
+     - Delay outside, min
+     - Left inside (period - max - setup uncertainty)
+   * - ts_valid, ts_bin
+     - short_range
+     - 3.4 ns (45%)
+     - 0.4 ns
+     - 3.875 ns to the tile's input register
+   * - ts_valid, ts_bin
+     - long_range
+     - 4.5 ns (45%)
+     - 0.4 ns
+     - 5.2 ns
+   * - fs_valid, fs_data
+     - short_range
+     - 3.0 ns (40%)
+     - 0.4 ns
+     - 4.275 ns
+   * - fs_valid, fs_data
+     - long_range
+     - 4.0 ns (40%)
+     - 0.4 ns
+     - 5.7 ns
+   * - rd_valid, rd_data (output)
+     - rd_clk
+     - 5.0 ns
+     - 0.0 ns
+     - 4.7 ns from the register's clock
+   * - rd_ready
+     - rd_clk
+     - 4.5 ns
+     - 0.4 ns
+     - 5.2 ns
+
+The timestamp lanes of T3 travel farthest, about 1.8 mm from the bottom edge
+to T3's pins. Every port is driven by sg13g2_buf_4 and loaded with 10 fF in
+the constraints.
+
+Tile ports
+----------
+
+Every tile input is registered at the pin and every output comes from a
+register, so each tile boundary path is a register-to-register path through
+a channel, except the timestamp lanes, which start at the top's ports. The
+tile constraints give these budgets (min / max, counted from the tile's mean
+clock arrival):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 18 18 22
+
+   * - Tile ports
+     - Dir
+     - short_range
+     - long_range
+     - scan_shift
+   * - ts_valid, ts_bin
+     - in
+     - 0.05 / 6.0 ns
+     - 0.05 / 7.1 ns
+     - 0.05 / 12.6 ns
+   * - rst_n, tile_id, ``frm_*``, ``cfg_*``, lst_credit
+     - in
+     - 0.0 / 3.75 ns
+     - 0.0 / 5.0 ns
+     - 0.0 / 20.0 ns
+   * - lst_valid, lst_end, lst_bin, lst_count
+     - out
+     - 0.0 / 3.75 ns
+     - 0.0 / 5.0 ns
+     - 0.0 / 20.0 ns
+   * - scan_out
+     - out
+     - 0.0 / 3.75 ns
+     - 0.0 / 5.0 ns
+     - 0.0 / 12.6 ns
+   * - scan_en
+     - in
+     - held at 0
+     - held at 0
+     - 0.05 / 12.6 ns
+   * - scan_in
+     - in
+     - not timed
+     - not timed
+     - 0.05 / 12.6 ns
+
+The timestamp maximum is the top's input budget (3.4 ns, 4.5 ns, or 10 ns at
+the top's pins in scan_shift) plus 2.6 ns that the top keeps for its port
+buffer, the wire to the farthest tile (about 1.8 mm to T3) and half the
+0.7 ns skew limit. The minimum is the top's 0.4 ns less that half skew
+(0.35 ns), for a tile clocked late against the top's mean. The scan inputs
+and scan_out in scan_shift take the same 10 ns plus 2.6 ns.
+
+Paths between a top register and a tile pin register share the period
+evenly, 3.75 ns or 5.0 ns each, and 20.0 ns in scan_shift. Their minimum is
+0, and their hold is closed in the top's flat timing. scan_en is held at 0 in
+the functional modes.
+
+The 2.6 ns share and the even split are engineering allowances. They are
+checked in the top's flat timing with every tile's parasitics, in every mode
+and corner.
+
+Clock insertion and skew
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Tree
+     - Insertion, max
+     - Skew, max
+     - Modes
+   * - Core, port through the muxes to every register and SRAM clock pin
+     - 5.1 ns
+     - 0.7 ns
+     - short_range, long_range
+   * - Readout, rd_clk through its mux to every register and SRAM clock pin
+     - 3.0 ns
+     - 0.5 ns
+     - short_range, long_range
+
+The core limit holds across the tiles and the top. As a first estimate it is
+split as follows: up to 3.1 ns from the port to a tile clock pin with the four
+tile pins within 0.2 ns of each other, up to 2.0 ns and 0.3 ns inside a tile,
+and the top's own registers balanced into the same 0.7 ns window against the
+tiles' mean internal latency from their timing views. The trunk runs along
+the spine to a tap about 0.6 mm from the clock pins of T0, T1 and T3 at J and
+of T2 at the north end of channel B.
+
+List latency
+------------
+
+A frame's list must be complete in the frame buffer within 560 cycles of
+frame end. The steps below give the worst case at K = 4, with the merged
+list at its full 256 entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Cycle
+     - Status
+   * - Frame window closes
+     - E + 8
+     - fixed
+   * - Bin 0 enters the sweep
+     - E + 10
+     - fixed
+   * - 256 sweep cycles, extractor decision and tile merge, first list word
+       at the tile pins
+     - about E + 276
+     - estimate
+   * - 256 merged entries at one per cycle, last list word written
+     - about E + 540
+     - estimate
+
+The top testbench measures the time from FRAME_END at fs_data to the
+frame's header on rd_valid as FIGURE list_cycles, which bounds the time to
+the last list word from above. It must be at most 560.
+
+A frame is read out in at most 262 rd_clk cycles (2.62 us). The shortest frame
+period that the decoder accepts is 256 + 272 = 528 core cycles (3.96 us at
+7.5 ns), so the readout is busy at most 66% of the time with rd_ready high, and a frame is dropped only
+when the receiver holds rd_ready low.
+
+Floorplan
+=========
+
+Tile outline
+------------
+
+The tile is sized at 53% utilization, where utilization counts cells, tap
+cells and macros over the tile core. These figures are a first estimate and
+are redone from the first placed tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - Four 256x16 SRAMs, 420 x 137 um each
+     - 230,160 um2
+   * - Standard cells after scan and repair, 14,000 cells at about 21 um2
+       (first estimate)
+     - 300,000 um2
+   * - Tile core at 53%
+     - 1.0 mm2
+
+The aspect ratio is chosen so that the die's width and height limits below
+bind together. With W = 3w + 80 and H = 2h + 100 and W = 2H,
+3w + 80 = 4h + 200, and with w x h = 1.0 mm2 this gives h = 851 um and
+w = 1,175 um (first estimate).
+
+Note that the first synthesis at K = 4 gives 15,129 cells before scan, about
+8% above the 14,000 cells used here. The tile core, and with it the die
+outline, is therefore expected to grow when it is redone from the first
+placed tile.
+
+In each tile the four SRAMs sit away from the pin edge in two face-to-face
+rows, with the four histogram units in the pin channel between them. Ingress,
+extractors, tile merge and control lie between the SRAMs and the pin edge.
+Every tile pin is on the west edge on Metal3: the timestamp lanes at the south
+end and the clock, reset, frame, configuration, list and scan pins at the
+north end.
+
+Die outline
+-----------
+
+The die is an L: a 2:1 bounding box W x H whose upper-right corner, 0.35 W by
+0.45 H, is a notch for the SPAD bias and TDC calibration block. The notch is
+blocked for cells, routing and power, and no pin sits on its edges.
+
+.. code-block:: text
+
+    y=1803 +-----------------+--+------------+ . . . . . . . . . . . . . . .
+           | top region      |  | T3 (MX)    |
+           | FB SRAMs and    |  | x 1168 to  |  notch, blocked
+           | readout (NW),   |  | 2343       |  x >= 2343.9, y >= 991.65
+           | merge (SE)      |  |            |
+     y=931 +-----------------+--+------------+--------------------------------+
+           |                  J           spine 40 um      tap                |
+     y=891 +------------------+--+----------------+--+------------------------+
+           | T0 (MY)          |A | T1 (R0)        |B | T2 (R0)                |
+           | x 0 to 1175      |  | x 1215 to 2390 |  | x 2430 to 3605         |
+      y=40 +------------------+--+----------------+--+------------------------+
+           | port strip 40 um, timestamp pins at the mouths of A and B        |
+       y=0 +------------------------------------------------------------------+
+          x=0                                                            x=3606
+
+The drawing is not to scale. The top-region channel lies between the top
+region and T3 (x 1,128 to 1,168).
+
+The outline follows from the tile (first estimate, w = 1,175 um,
+h = 851 um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Width, three tiles and channels A and B: 3 x 1,175 + 2 x 40
+     - W >= 3,605 um
+   * - Height, port strip, two tiles, spine and 20 um at the north edge:
+       40 + 2 x 851 + 40 + 20
+     - H >= 1,802 um
+   * - 2:1 box
+     - W = 2H, so H >= 1,802.5 um
+   * - Outline, whole micrometres
+     - 3,606 x 1,803 um
+   * - Notch corner, 0.65 W and 0.55 H
+     - x = 2,343.9 um, y = 991.65 um
+   * - T3, against the notch
+     - x 1,168 to 2,343, y 931 to 1,782, 0.9 um clear of the notch
+   * - Top region and its channel
+     - x 0 to 1,128 and 1,128 to 1,168, y 931 to 1,803
+   * - T2 under the notch
+     - top edge at y = 891, 100.65 um below it
+
+At W = 3,604 um (the height alone) the row of three tiles needs 1 um more than
+the width, and the notch corner moves to 2,342.6 um, so T3 would cross it by
+0.4 um. The estimate leaves no margin between T0 or T2 and the west and east
+edges of the die.
+
+The top region (1,128 x 872 um, about 0.98 mm2) holds the two 256x32 SRAMs
+(192,622 um2) face to face at its north-west corner next to the readout pins,
+and about 190,000 um2 of the top's cells (9,000 cells at about 21 um2, first
+estimate), so it runs at about 40%. The list
+FIFOs and the top merge sit at its south-east corner next to J, where the
+interface pins of T0, T1 and T3 end. T2's list travels about 1.3 mm along the
+spine through pipeline registers.
+
+The left edge carries the clock, reset, range, frame-stream, readout and scan
+pins (80 pins). The bottom edge carries the 144 timestamp pins at the mouths
+of channels A and B. T0 is mirrored (MY) so that its pins face channel A, as
+T1's do, T2's pins face channel B, and T3 is mirrored (MX) so that its
+interface pins sit at J and its timestamp pins at its north end.
+
+Routing cuts
+------------
+
+Every 40 um cut is counted net by net against its tracks and kept under about
+60%. The routing pitches are read from the technology LEF of the IHP SG13G2
+PDK: Metal2 and Metal4 (vertical) at 0.48 um, Metal3 and Metal5 (horizontal)
+at 0.42 um, and TopMetal1 (vertical) at 2.28 um. A 40 um vertical channel
+holds 83 tracks on each of Metal2 and Metal4 (166), and the horizontal spine
+holds 95 tracks on each of Metal3 and Metal5 (190). TopMetal1 adds 17 tracks
+and is not counted. Note that the flow's own track grid swaps the two pitches
+(0.42 um vertical, 0.48 um horizontal), which gives 190 and 166. The figures
+below use the smaller count, 166, for every cut.
+
+A tile's interface is 52 nets: 22 from the top (clk, rst_n, three ``frm_*``,
+13 ``cfg_*``, lst_credit, scan_en, two scan_in) and 30 to the top (lst_valid,
+lst_end, 8 lst_bin, 18 lst_count, two scan_out). Its timestamps are 36 nets.
+tile_id is tied at the pin and not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 10 10
+
+   * - Cut
+     - Nets
+     - Count
+     - Use
+   * - Channel A, south end
+     - Timestamps of T0, T1 and T3
+     - 108
+     - 65%
+   * - Channel A, north end
+     - Interface of T0 and T1, timestamps of T3
+     - 140
+     - 84%
+   * - Top-region channel, south end
+     - Timestamps and interface of T3
+     - 88
+     - 53%
+   * - Spine, J to the tap
+     - Interface of T2 without its clock, trunk and branch to J
+     - 53
+     - 32%
+   * - Channel B, north end
+     - Interface of T2
+     - 52
+     - 31%
+   * - Channel B, south end
+     - Timestamps of T2
+     - 36
+     - 22%
+
+With this pin placement channel A is over the target at both ends. This is
+an open item, and it is settled with the top's global route. It is judged by
+the net count per cut from scripts/cut_tracks.py, run on the top netlist and
+the pin placement, and by the overflow map of the global route. Every cut
+must stay under about 60% and channel A must show no overflow. Two changes
+are candidates, and together they bring every cut to 54% or less:
+
+* T3's timestamps enter at the mouth of channel B and run north in channel B,
+  west along the spine and north in the top-region channel. This adds 36 nets
+  to channel B (88 at the north end) and to the spine (89), and lengthens
+  T3's lanes from about 1.8 mm to about 3.0 mm, which the 2.6 ns kept by the
+  top for the timestamp wire must still cover.
+* T0 and T1, whose pins face each other across channel A, share the wires of
+  the broadcast and scan_en (18 nets). Channel A's north end then carries
+  86 nets (52%) and its south end 72 (43%).
+
+Neither change is in the pin placement yet.
+
+Power and IR drop
+-----------------
+
+Tiles route signals on Metal1 to Metal5 and carry their grid on Metal5 and
+TopMetal1, with power pins on TopMetal1. Metal5 straps cross the SRAMs'
+Metal4 supply pins. The top routes signals up to TopMetal1 and adds
+TopMetal2 straps for power, which drop to the tiles' TopMetal1 pins. The drops
+of the two levels add, so the 3% static IR-drop limit per rail is split as
+1.5% inside a tile and 1.5% at the top.
+
+Scan
+====
+
+The top has two chains, chain 0 for the core domain and chain 1 for the
+readout domain, and each tile has TILE_CHAINS = 2, so scan_in and scan_out are
+10 bits wide. Tile t's chain c is chain 2 + 2t + c. Every chain that leaves a
+partition ends in a lockup latch, so shift hold between a tile and the top
+does not depend on clock skew at the fast corner. The registers of the three
+glitch-free muxes are not scanned. Clock gates take scan_en as their test
+enable.
+
+In scan_shift, scan_mode is high and selects scan_clk on both trees and
+bypasses both reset synchronizers, so each reset is its port. To enter scan,
+you stop the functional clocks, assert rst_n and rd_rst_n, set scan_mode, start
+scan_clk and release both resets. The test muxes pass scan_clk after two of
+its edges. scan_out is tied low in the RTL until the chains are stitched.

@@ -1,0 +1,181 @@
+# Foxtrot-HMG build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+OPENROAD ?= openroad
+PYTHON ?= python3
+export FLOW_HOME PDK_ROOT
+
+BUILD := build
+include tools/tools.mk
+
+# Tile sources
+TILE_SOURCES ?= $(addprefix rtl/,hmg_pkg.sv hmg_clk_gate.sv hmg_sram_2p256x16.sv hmg_hist_unit.sv hmg_ingress.sv \
+  hmg_tile_ctrl.sv hmg_cluster_extract.sv hmg_tile_merge.sv hmg_tile.sv)
+TILE_SDC ?= constraints/hmg_tile_short_range.sdc
+TILE_SDC_LONG ?= constraints/hmg_tile_long_range.sdc
+TILE_FLOW_FILES := $(sort $(wildcard flow/tile/*.tcl)) flow/tile/config.mk
+
+# Tile folders
+TILE := $(BUILD)/tile
+TILE_ORFS := $(abspath $(TILE)/orfs)
+TILE_RESULTS := $(TILE_ORFS)/results/ihp-sg13g2/hmg_tile/base
+TILE_LOGS := $(TILE_ORFS)/logs/ihp-sg13g2/hmg_tile/base
+TILE_STAMP := $(TILE)/stamp
+TILE_LOG := $(abspath $(TILE)/logs)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_2P_256x16_c2_bm_bist
+TILE_SYNTH_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+TILE_SYNTH_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
+
+# Run one stage of the OpenROAD flow on the tile
+TILE_FLOW = cd $(TILE_ORFS) && $(MAKE) -C $(TILE_ORFS) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/tile/config.mk) WORK_HOME=$(TILE_ORFS) \
+  TILE_SDC=$(abspath $(TILE_SDC))
+
+# Rewrite a stamp only when the hash of its inputs changes, so stages follow content, not dates
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $@) changed"; fi
+endef
+
+# Save a stage's database and its DEF
+define save_stage
+	cp $(TILE_RESULTS)/$(1).odb $(TILE)/$(2).odb
+	TILE_ODB=$(abspath $(TILE)/$(2).odb) TILE_DEF=$(abspath $(TILE)/$(2).def) \
+	  $(PNR_BATCH) scripts/write_def.tcl > $(TILE_LOG)/$(2)_def.log
+endef
+
+.PHONY: FORCE all tile synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile \
+  abstract-tile ci-flow tile-pictures tile-report clean-tile
+
+all: tile
+tile: gds-tile
+
+# Synthesis
+$(TILE_STAMP)/synth.sha: FORCE
+	$(call stamp,$(TILE_SOURCES) $(TILE_SDC) constraints/hmg_tile_common.sdc $(SYNTH_SCRIPT) tools/tools.mk)
+
+$(TILE)/synth/synth.v: $(TILE_STAMP)/synth.sha
+	@echo "Synthesizing hmg_tile"
+	$(call synth_netlist,hmg_tile,$(TILE_SOURCES),$(TILE_SDC),$(TILE_SYNTH_LIBS),$(TILE_SYNTH_LEFS),$@)
+
+synth-tile: $(TILE)/synth/synth.v
+
+# Floorplan, macros, scan swap and power grid
+$(TILE_STAMP)/floorplan.sha: FORCE | $(TILE)/synth/synth.v
+	$(call stamp,$(TILE)/synth/synth.v $(TILE_SDC) constraints/hmg_tile_common.sdc $(TILE_FLOW_FILES) tools/tools.mk)
+
+$(TILE)/floorplan.odb: $(TILE_STAMP)/floorplan.sha
+	@mkdir -p $(TILE_RESULTS) $(TILE)/logs
+	cp $(TILE)/synth/synth.v $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	cp constraints/hmg_tile_common.sdc $(TILE_RESULTS)/
+	$(TILE_FLOW) do-1_synth do-floorplan > $(TILE_LOG)/floorplan.log 2>&1
+	$(call save_stage,2_floorplan,floorplan)
+
+floorplan-tile: $(TILE)/floorplan.odb
+
+# Global placement and scan stitching
+$(TILE_STAMP)/global_place.sha: FORCE | $(TILE)/floorplan.odb
+	$(call stamp,$(TILE_STAMP)/floorplan.sha)
+
+$(TILE)/global_place.odb: $(TILE_STAMP)/global_place.sha
+	$(TILE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(TILE_LOG)/global_place.log 2>&1
+	$(call save_stage,3_3_place_gp,global_place)
+
+# Repair, detailed placement and timing repair
+$(TILE_STAMP)/place.sha: FORCE | $(TILE)/global_place.odb
+	$(call stamp,$(TILE_STAMP)/global_place.sha)
+
+$(TILE)/place.odb: $(TILE_STAMP)/place.sha
+	$(TILE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+	  do-3_6_place_repair_timing > $(TILE_LOG)/place.log 2>&1
+	cp $(TILE_RESULTS)/3_6_place_repair_timing.odb $(TILE_RESULTS)/3_place.odb
+	$(call save_stage,3_place,place)
+
+place-tile: $(TILE)/place.odb
+
+# Clock tree
+$(TILE_STAMP)/cts.sha: FORCE | $(TILE)/place.odb
+	$(call stamp,$(TILE_STAMP)/place.sha)
+
+$(TILE)/cts.odb: $(TILE_STAMP)/cts.sha
+	$(TILE_FLOW) do-cts > $(TILE_LOG)/cts.log 2>&1
+	$(call save_stage,4_cts,cts)
+
+cts-tile: $(TILE)/cts.odb
+
+# Global and detailed routing
+$(TILE_STAMP)/route.sha: FORCE | $(TILE)/cts.odb
+	$(call stamp,$(TILE_STAMP)/cts.sha)
+
+$(TILE)/route.odb: $(TILE_STAMP)/route.sha
+	$(TILE_FLOW) do-route > $(TILE_LOG)/route.log 2>&1
+	$(call save_stage,5_route,route)
+
+route-tile: $(TILE)/route.odb
+
+# Fill, final reports and GDS
+$(TILE_STAMP)/gds.sha: FORCE | $(TILE)/route.odb
+	$(call stamp,$(TILE_STAMP)/route.sha)
+
+$(TILE)/hmg_tile.gds: $(TILE_STAMP)/gds.sha
+	$(TILE_FLOW) do-finish do-gds > $(TILE_LOG)/finish.log 2>&1
+	$(call save_stage,6_final,final)
+	cp $(TILE_RESULTS)/6_final.gds $@
+
+gds-tile: $(TILE)/hmg_tile.gds
+
+# Abstract for the top, one corner a session
+$(TILE)/abstract/hmg_tile.lef: $(TILE)/hmg_tile.gds
+	@mkdir -p $(TILE)/abstract
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_abstract.odb
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_abstract.spef
+	grep -v "^set_driving_cell" $(TILE_RESULTS)/6_final.sdc > $(TILE_RESULTS)/6_abstract.sdc
+	for corner in fast slow; do \
+	  $(TILE_FLOW) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract \
+	    > $(TILE_LOG)/abstract_$$corner.log 2>&1; \
+	  cp $(TILE_RESULTS)/hmg_tile_$$corner.lib $(abspath $(TILE)/abstract)/; \
+	done
+	cp $(TILE_RESULTS)/hmg_tile.lef $@
+	cp $(TILE)/hmg_tile.gds $(TILE)/abstract/hmg_tile.gds
+
+abstract-tile: $(TILE)/abstract/hmg_tile.lef
+
+# Pictures and figures of the saved stages
+tile-pictures: FORCE
+	@mkdir -p $(TILE)/pictures
+	for stage in floorplan place cts route final; do \
+	  if [ -f $(TILE)/$$stage.def ]; then \
+	    TILE_DEF=$(abspath $(TILE)/$$stage.def) TILE_PICTURE=$(abspath $(TILE)/pictures/$$stage.png) \
+	      QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl; \
+	  fi; \
+	done
+
+tile-report: $(TILE)/place.odb
+	$(PYTHON) scripts/utilization.py $(TILE)/place.def | tee $(TILE)/utilization.txt
+	for mode in short_range long_range; do \
+	  TILE_ODB=$(abspath $(TILE)/place.odb) TILE_SDC=$(abspath constraints/hmg_tile_$$mode.sdc) \
+	    $(PNR_BATCH) scripts/tile_timing.tcl > $(TILE)/timing_$$mode.txt; \
+	  grep -A2 "^worst slack max" $(TILE)/timing_$$mode.txt; \
+	done
+
+# CI: the tile through global placement, held to its constraints, macros and supplies
+ci-flow: $(TILE)/global_place.odb
+	TILE_ODB=$(abspath $(TILE)/global_place.odb) TILE_SDC=$(abspath $(TILE_SDC)) \
+	  $(PNR_BATCH) scripts/flow_checks.tcl > $(TILE_LOG)/ci_flow.log 2>&1 || \
+	  { grep "^FAIL\|^Flow checks" $(TILE_LOG)/ci_flow.log; exit 1; }
+	@grep "^Flow checks" $(TILE_LOG)/ci_flow.log
+
+clean-tile:
+	rm -rf $(TILE)
+
+# Top level
+-include flow/top/top.mk

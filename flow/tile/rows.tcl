@@ -1,0 +1,5 @@
+# Rows around the macros
+
+# Remove rows under each SRAM and its halo, since the kit has no tap cells
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y

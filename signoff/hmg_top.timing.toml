@@ -1,0 +1,83 @@
+# Top modes, crossings and scan
+
+# Modes, the main one first
+[[mode]]
+name = "short_range"
+sdc = ["constraints/hmg_top_short_range.sdc"]
+
+[[mode]]
+name = "long_range"
+sdc = ["constraints/hmg_top_long_range.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/hmg_top_scan_shift.sdc"]
+
+# Resets in shift, where scan_mode bypasses their synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rd_rst_n"]
+modes = ["scan_shift"]
+reason = "scan_mode routes each reset port straight to its tree, and the tester changes the resets only with scan_clk stopped"
+
+# Clock mux selects
+[[crossing]]
+scheme = "synchroniser"
+from = ["range_sel"]
+to = ["u_clk.u_mux_range.u_sync0_a", "u_clk.u_mux_range.u_sync1_a"]
+gated_by = ["u_clk.u_mux_range.u_en0", "u_clk.u_mux_range.u_en1"]
+reason = "range select from the receiver, taken by each side of the range mux through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["scan_mode"]
+to = ["u_clk.u_mux_core_test.u_sync0_a", "u_clk.u_mux_core_test.u_sync1_a", "u_clk.u_mux_rd_test.u_sync0_a", "u_clk.u_mux_rd_test.u_sync1_a"]
+gated_by = ["u_clk.u_mux_core_test.u_en0", "u_clk.u_mux_core_test.u_en1", "u_clk.u_mux_rd_test.u_en0", "u_clk.u_mux_rd_test.u_en1"]
+reason = "test select, taken by each side of both test muxes through two flops"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+reason = "the reset synchronizers' bypass select changes only with the clocks stopped and both resets asserted"
+
+# Resets in the functional modes
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rd_rst_n"]
+modes = ["short_range", "long_range"]
+reason = "each reset asserts at once and is released by a two-flop synchronizer on its own clock"
+
+# Scan ports outside shift: scan_in on the frame stream's budget, scan_out at zero because the
+# chains end in lockup latches that pass data on the falling edge
+[[timing.port]]
+name = ["scan_in"]
+modes = ["short_range"]
+input_ns = [0.4, 3.0]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["long_range"]
+input_ns = [0.4, 4.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["short_range", "long_range"]
+output_ns = [0.0, 0.0]
+
+# Tester budgets in shift, a quarter of the scan period
+[[timing.port]]
+name = ["scan_en", "scan_in", "fs_valid", "fs_data", "ts_valid", "ts_bin", "rd_ready"]
+modes = ["scan_shift"]
+input_ns = [0.4, 10.0]
+
+[[timing.port]]
+name = ["scan_out", "rd_valid", "rd_data"]
+modes = ["scan_shift"]
+output_ns = [0.0, 10.0]
+
+# Scan ports
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after synthesis, and the RTL declares the scan ports with outputs tied low"

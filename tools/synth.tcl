@@ -17,6 +17,11 @@ set_keep_registers
 
 # Read the design
 read_rtl -top $top {*}$::env(SYNTH_RTL)
+
+# Keep the module boundaries that placement regions select by
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY) ne ""} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP_HIERARCHY)
+}
 link_design $top
 
 # Constrain by the short-range mode at the slow corner

@@ -3,6 +3,7 @@
 module hmg_bcast_pipe (
   input  logic clk,
   input  logic rst_sync_n,
+  input  logic scan_mode,
   input  logic frm_start,
   input  logic frm_end,
   input  logic frm_discard,
@@ -109,6 +110,8 @@ module hmg_bcast_pipe (
     end
   end
 
-  assign core_rst_n = core_rst_delay_n[3];
+  // Bypass the delay in scan mode, because the delay flops sit in a chain and
+  // shifted data would otherwise reset the top's registers
+  assign core_rst_n = scan_mode ? rst_sync_n : core_rst_delay_n[3];
 
 endmodule

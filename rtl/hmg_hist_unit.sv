@@ -134,7 +134,7 @@ module hmg_hist_unit
 
   // Flag read data that is used although a write to its bin hit the read edge
   read_write_collision : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(data_valid && !match_write && !match_older && !match_oldest
       && $past(s1_valid && write_valid && s1_bin == write_bin, 2))
   );

@@ -111,6 +111,7 @@ module hmg_top
   hmg_bcast_pipe u_bcast (
     .clk(core_clk),
     .rst_sync_n(core_rst_sync_n),
+    .scan_mode(scan_mode),
     .frm_start(frm_start),
     .frm_end(frm_end),
     .frm_discard(frm_discard),

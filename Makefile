@@ -53,7 +53,7 @@ define save_stage
 endef
 
 .PHONY: FORCE all tile synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile \
-  abstract-tile ci-flow tile-pictures tile-report clean-tile
+  abstract-tile timing-tile eco-tile ci-flow tile-pictures tile-report clean-tile
 
 all: tile
 tile: gds-tile
@@ -133,21 +133,72 @@ $(TILE)/hmg_tile.gds: $(TILE_STAMP)/gds.sha
 
 gds-tile: $(TILE)/hmg_tile.gds
 
-# Abstract for the top, one corner a session
-$(TILE)/abstract/hmg_tile.lef: $(TILE)/hmg_tile.gds
+# Views and parasitics of each corner
+TILE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
+TILE_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+TILE_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+TILE_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+# The kit's extraction rules are nominal, and its other rule sets spread capacitance by 12% either way.
+CAP_SCALE_slow := 1.12
+CAP_SCALE_typ := 1.0
+CAP_SCALE_fast := 0.88
+TILE_MODES := short_range long_range scan_shift
+TILE_TIMING_CORNERS := slow fast
+
+# Extract the final tile
+$(TILE)/final.spef: $(TILE)/hmg_tile.gds
+	LAYOUT_LEFS="$(TILE_LEFS)" LAYOUT_DEF=$(abspath $(TILE)/final.def) LAYOUT_SPEF=$(abspath $@) \
+	  $(OPENROAD) -no_init -exit -threads 8 scripts/extract_layout.tcl > $(TILE_LOG)/extract.log 2>&1
+
+# Routed timing and clock tree of one mode and corner, in a session of its own
+define tile_timing
+echo "Timing $(1) at the $(2) corner"; \
+LAYOUT_LEFS="$(TILE_LEFS)" LAYOUT_DEF=$(abspath $(TILE)/final.def) LAYOUT_SPEF=$(abspath $(TILE)/final.spef) \
+  LAYOUT_LIBS="$(TILE_LIBS_$(2))" LAYOUT_CAP_SCALE=$(CAP_SCALE_$(2)) LAYOUT_OUT=$(abspath $(TILE)/timing) \
+  LAYOUT_SDC=$(abspath constraints/hmg_tile_$(1).sdc) LAYOUT_MODE=$(1) LAYOUT_CORNER=$(2) \
+  $(OPENROAD) -no_init -exit -threads 8 scripts/routed_timing.tcl > $(TILE)/timing/$(1)_$(2).txt 2>&1;
+endef
+
+timing-tile: $(TILE)/final.spef
+	@mkdir -p $(TILE)/timing
+	$(foreach mode,$(TILE_MODES),$(foreach corner,$(TILE_TIMING_CORNERS),$(call tile_timing,$(mode),$(corner))))
+	grep -h "^RESULT\|^CLOCK" $(TILE)/timing/*_*.txt | tee $(TILE)/timing/summary.txt
+
+# Timing view of one corner, in a session of its own
+define tile_view
+sed "s/^\*C_UNIT 1 PF/*C_UNIT $(CAP_SCALE_$(1)) PF/" $(abspath $(TILE)/final.spef) > $(TILE_RESULTS)/6_abstract.spef; \
+$(TILE_FLOW) do-generate_abstract CORNERS=$(1) ABSTRACT_SOURCE=6_abstract > $(TILE_LOG)/abstract_$(1).log 2>&1; \
+cp $(TILE_RESULTS)/hmg_tile_$(1).lib $(abspath $(TILE)/abstract)/;
+endef
+
+# Abstract for the top
+# The views are written without the port drivers, which would count into every arc, and without the
+# functional case analysis, so that the scan arcs stay in the views for the shift mode.
+$(TILE)/abstract/hmg_tile.lef: $(TILE)/hmg_tile.gds $(TILE)/final.spef
 	@mkdir -p $(TILE)/abstract
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_abstract.odb
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_abstract.spef
-	grep -v "^set_driving_cell" $(TILE_RESULTS)/6_final.sdc > $(TILE_RESULTS)/6_abstract.sdc
-	for corner in fast slow; do \
-	  $(TILE_FLOW) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract \
-	    > $(TILE_LOG)/abstract_$$corner.log 2>&1; \
-	  cp $(TILE_RESULTS)/hmg_tile_$$corner.lib $(abspath $(TILE)/abstract)/; \
-	done
-	cp $(TILE_RESULTS)/hmg_tile.lef $@
+	grep -v "^set_driving_cell\|^set_case_analysis" $(TILE_RESULTS)/6_final.sdc > $(TILE_RESULTS)/6_abstract.sdc
+	$(foreach corner,slow typ fast,$(call tile_view,$(corner)))
+	sed "/^  SIZE /a\    SYMMETRY X Y ;" $(TILE_RESULTS)/hmg_tile.lef > $@
 	cp $(TILE)/hmg_tile.gds $(TILE)/abstract/hmg_tile.gds
 
 abstract-tile: $(TILE)/abstract/hmg_tile.lef
+
+# Timing ECO on the routed tile, for violations that the routed timing or sign-off still finds
+TILE_SIGNOFF ?= build/signoff/hmg_tile
+TILE_ECO_RESULTS := $(TILE_ORFS)/results/ihp-sg13g2/hmg_tile/eco
+
+eco-tile: $(TILE)/final.spef
+	@mkdir -p $(TILE)/timing
+	$(foreach corner,slow fast,sed "s/^\*C_UNIT 1 PF/*C_UNIT $(CAP_SCALE_$(corner)) PF/" $< > $(TILE)/timing/$(corner).spef;)
+	$(TILE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/tile/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_INPUT_ODB=$(TILE_RESULTS)/6_final.odb ECO_SDC=$(abspath $(TILE_SDC)) \
+	  ECO_SIGNOFF_DIR=$(abspath $(TILE_SIGNOFF)) ECO_TIMING_DIR=$(abspath $(TILE)/timing) > $(TILE_LOG)/eco.log 2>&1
+	$(TILE_FLOW) FLOW_VARIANT=eco do-6_report do-gds > $(TILE_LOG)/eco_finish.log 2>&1
+	cp $(TILE_ECO_RESULTS)/6_final.odb $(TILE)/eco.odb
+	TILE_ODB=$(abspath $(TILE)/eco.odb) TILE_DEF=$(abspath $(TILE)/eco.def) \
+	  $(PNR_BATCH) scripts/write_def.tcl > $(TILE_LOG)/eco_def.log
+	cp $(TILE_ECO_RESULTS)/6_final.gds $(TILE)/hmg_tile_eco.gds
 
 # Pictures and figures of the saved stages
 tile-pictures: FORCE
@@ -179,3 +230,11 @@ clean-tile:
 
 # Top level
 -include flow/top/top.mk
+
+-include tools/sim.mk
+-include tools/eq.mk
+
+# Landing checks
+.PHONY: ci
+ci:
+	@bash scripts/ci.sh

@@ -13,7 +13,7 @@ SRAM = RM_IHPSG13_2P_256x16_c2_bm_bist
 export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 export SDC_FILE ?= $(TILE_SDC)
 
-# Macro views, both corners
+# Macro views, every corner
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 export CORNERS = slow fast
@@ -21,10 +21,12 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Run settings
-export NUM_CORES = 4
+export NUM_CORES = 8
 export OR_SEED = 1
 export SKIP_REPORT_METRICS = 0
 
@@ -58,6 +60,11 @@ export SETUP_SLACK_MARGIN = 0.0
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+
+# Repair timing after the tree only once the port budgets have been read against it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW)post_cts.tcl
+export TILE_CTS_SDC = $(TILE_SDC)
 
 # Routing
 export MIN_ROUTING_LAYER = Metal1

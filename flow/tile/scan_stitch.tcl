@@ -20,6 +20,17 @@ set flops [lsort -integer -index 0 $flops]
 set count [llength $flops]
 puts "Scan stitch: $count flops in $chains chains"
 
+# Put a port buffer just inside the core next to its pin
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_1]
+proc place_beside_port {buffer port} {
+  set core [[ord::get_db_block] getCoreArea]
+  set pin [$port getBBox]
+  set x [expr {max([$core xMin], min([$pin xMin], [$core xMax]))}]
+  set y [expr {max([$core yMin], min([$pin yMin], [$core yMax]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Tie the lockup latches' reset high
 set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] scan_lockup_tie]
 set tie_net [odb::dbNet_create $block scan_lockup_tie_net]
@@ -29,13 +40,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
   set last [expr {($chain + 1) * $count / $chains - 1}]
 
-  # Start the chain at its scan input
+  # Start the chain at a buffer beside its scan input
   set port [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$port getNet]
-  if {$previous == "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in_$chain"]
-    $port connect $previous
+  set port_net [$port getNet]
+  if {$port_net == "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_$chain"]
+    $port connect $port_net
   }
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm X] connect $previous
+  place_beside_port $buffer $port
 
   # Link each flop's input to the output before it
   for {set index $first} {$index <= $last} {incr index} {
@@ -84,6 +100,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     odb::dbInst_destroy $driver_inst
     odb::dbNet_destroy $net
+  }
+
+  # Drive the scan output through a port buffer if it has none
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {[$port getNet] == $latch_net} {
+    $port disconnect
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $latch_net
+    set port_net [odb::dbNet_create $block "scan_out_$chain"]
+    [$buffer findITerm X] connect $port_net
+    $port connect $port_net
+    place_beside_port $buffer $port
   }
   puts "Scan stitch: chain $chain from scan_in\[$chain\] through [expr {$last - $first + 1}] flops to scan_out\[$chain\]"
 }

@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# Landing checks
+
+set -u
+cd "$(dirname "$0")/.."
+
+LOGS=build/ci/logs
+mkdir -p "$LOGS"
+PYTEST_PYTHON=${PYTEST_PYTHON:-python3}
+passed=0
+failed=0
+summary=()
+
+# Run one step, keep its log and report the outcome with its time
+step() {
+  local name=$1
+  shift
+  local log=$LOGS/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  "$@" > "$log" 2>&1 < /dev/null
+  local status=$?
+  local seconds=$((SECONDS - start))
+  if [ $status -eq 0 ]; then
+    passed=$((passed + 1))
+    summary+=("$(printf '%-22s PASS %5d s' "$name" "$seconds")")
+    echo "== $name: PASS in $seconds s"
+  else
+    failed=$((failed + 1))
+    summary+=("$(printf '%-22s FAIL %5d s' "$name" "$seconds")")
+    tail -n 25 "$log" | sed 's/^/   /'
+    echo "== $name: FAIL (exit $status) in $seconds s, log $log"
+  fi
+}
+
+# Pass a sign-off run on SIGNOFF PARTIAL or SIGNOFF OPEN with exit 0
+signoff_step() {
+  local config=$1
+  shift
+  if [ ! -f "$config" ]; then
+    echo "missing $config"
+    return 1
+  fi
+  local output status verdict
+  output=$(signoff run "$config" -j 4 "$@" 2>&1)
+  status=$?
+  echo "$output"
+  verdict=$(echo "$output" | grep -o "SIGNOFF [A-Z]*" | tail -n 1)
+  echo "verdict ${verdict:-none}, exit $status"
+  [ $status -eq 0 ] && { [ "$verdict" = "SIGNOFF PARTIAL" ] || [ "$verdict" = "SIGNOFF OPEN" ]; }
+}
+
+# Python tests of the model and scripts
+step pytest "$PYTEST_PYTHON" -m pytest -q model tests
+
+# Testbench and mutants of the top, testbench of the tile
+step top-function signoff_step signoff/hmg_top.toml --only lock,design,bench,mutants --out build/ci/top_function
+step tile-function signoff_step signoff/hmg_tile.toml --only lock,design,bench --out build/ci/tile_function
+
+# Tile through global placement with its checks, then its equivalence to the RTL
+step ci-flow make ci-flow
+step eq-tile make eq-tile
+step eq-tile-selftest make eq-tile-selftest
+
+# Constraints and taps of the placed tile and of the synthesized top
+step tile-early signoff_step signoff/hmg_tile.toml --early build/tile/global_place.def --out build/ci/tile_early
+step tile-abstract make abstract-tile
+step synth-top make synth-top
+step top-early signoff_step signoff/hmg_top.toml --early build/top/synth/hmg_top.v --out build/ci/top_early
+
+# Placed top and tile against the floorplan and scan targets
+step place-top make place-top
+step check-floorplan make check-floorplan
+
+echo
+printf '%s\n' "${summary[@]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

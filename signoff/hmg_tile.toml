@@ -1,0 +1,24 @@
+# Tile partition sign-off
+
+include = ["signoff/hmg_tile.limits.toml", "signoff/hmg_tile.timing.toml"]
+design = "designs/hmg_tile.json"
+
+# Layout of the tile
+[files]
+synth = "build/tile/synth/synth.v"
+def = "build/tile/final.def"
+gds = "build/tile/hmg_tile.gds"
+
+# Histogram memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# Frame buffer memory, used only by the top bench that tests the tile in place
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Scan lockup latches at the chain ends
+[[allow]]
+names = ["scan_lockup_*"]
+what = "latch"
+reason = "each chain ends in a lockup latch on its last flop's clock, so shift hold at the next partition does not depend on clock skew"

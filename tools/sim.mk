@@ -135,3 +135,65 @@ powerup-scan four-state: sim-tool
 	  $(MAKE) --no-print-directory $@-$$level || failed="$$failed $$level"; done; \
 	if [ -n "$$failed" ]; then echo "$@: FAIL (levels:$$failed)"; exit 1; fi; \
 	echo "$@: PASS (levels $(strip $(SIM_TOP_LEVELS)))"
+
+# Range switch bench at each level of the top, with the frame buffer's clock pins of the netlist
+MODE_SWITCH := $(BUILD)/mode_switch
+MODE_SWITCH_SOURCES := tb/hmg_frame_ref.sv tests/mode_switch_tb.sv
+MODE_SWITCH_PLAIN_MUX := $(MODE_SWITCH)/plain_mux/hmg_clk_gfmux.sv
+
+# Run the bench: label, sources, log, options
+define simulate_mode_switch
+	@mkdir -p $(dir $(3))
+	@echo "$(1): simulating mode_switch_tb, log in $(3)"
+	@set +e; \
+	timeout $(SIM_TIMEOUT) $(POPPY) sim $(SIM_MODELS) $(2) --top mode_switch_tb --seed $(SIM_SEED) \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify +seed=$(SIM_SEED) $(4) 2>&1 | tee $(3); \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 124 ]; then echo "$(1): FAIL (time-out after $(SIM_TIMEOUT) s)"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "$(1): FAIL (simulator exit $$status, see $(3))"; exit 1; fi; \
+	test "$$(tail -n 1 $(3))" = "MODE SWITCH PASS" || { echo "$(1): FAIL (last line is not MODE SWITCH PASS, see $(3))"; exit 1; }; \
+	echo "$(1): PASS"
+endef
+
+# Frame buffer macro instances of the top netlist, bank 0 first
+$(MODE_SWITCH)/gate_pins.svh: $(GATE_TOP)
+	@mkdir -p $(dir $@)
+	@sed -n 's/^ *RM_IHPSG13_2P_256x32_c2_bm_bist *\(\\[^ ]* \|[A-Za-z_][A-Za-z0-9_$$]*\).*/\1/p' $< | sort > $@.names
+	@test "$$(wc -l < $@.names)" = "2" || { echo "mode-switch-gate: FAIL (no two frame buffer macros in $<)"; exit 1; }
+	@awk '{ printf "`define FB_CLOCK%d dut.%s.A_CLK\n", NR - 1, $$0 }' $@.names > $@
+
+# Copy of the clock mux that a define turns into a plain multiplexer
+$(MODE_SWITCH_PLAIN_MUX): rtl/hmg_clk_gfmux.sv
+	@mkdir -p $(dir $@)
+	sed -e '/^);$$/a `ifdef MODE_SWITCH_PLAIN_MUX\n  assign clk_out = sel ? clk1 : clk0;\n`else' \
+	  -e '/^endmodule/i `endif' $< > $@
+
+.PHONY: mode-switch mode-switch-plain-mux mode-switch-selftest $(addprefix mode-switch-,rtl mixed gate)
+
+mode-switch-rtl: | sim-tool
+	$(call simulate_mode_switch,mode-switch-rtl,$(SIM_RTL) $(MODE_SWITCH_SOURCES),$(MODE_SWITCH)/rtl.log,)
+
+mode-switch-mixed: $(GATE_TILE) | sim-tool
+	$(call simulate_mode_switch,mode-switch-mixed,$(SIM_TOP_RTL) $(GATE_TILE) $(MODE_SWITCH_SOURCES),$(MODE_SWITCH)/mixed.log,)
+
+mode-switch-gate: $(GATE_TOP) $(GATE_TILE) $(MODE_SWITCH)/gate_pins.svh | sim-tool
+	$(call simulate_mode_switch,mode-switch-gate,rtl/hmg_pkg.sv $(GATE_TOP) $(GATE_TILE) $(MODE_SWITCH)/gate_pins.svh $(MODE_SWITCH_SOURCES),$(MODE_SWITCH)/gate.log,)
+
+mode-switch: sim-tool
+	@echo "$@: levels $(SIM_TOP_LEVELS)$(if $(filter gate,$(SIM_TOP_LEVELS)),, (gate not run: $(TOP_FINAL_ODB) is missing))"
+	@failed=""; for level in $(SIM_TOP_LEVELS); do \
+	  $(MAKE) --no-print-directory $@-$$level || failed="$$failed $$level"; done; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL (levels:$$failed)"; exit 1; fi; \
+	echo "$@: PASS (levels $(strip $(SIM_TOP_LEVELS)))$(if $(filter gate,$(SIM_TOP_LEVELS)),, gate level NOT RUN)"
+
+# Expected to fail: RTL with every clock mux replaced by a plain multiplexer
+mode-switch-plain-mux: $(MODE_SWITCH_PLAIN_MUX) | sim-tool
+	$(call simulate_mode_switch,mode-switch-plain-mux,$(filter-out rtl/hmg_clk_gfmux.sv,$(SIM_RTL)) $(MODE_SWITCH_PLAIN_MUX) $(MODE_SWITCH_SOURCES),$(MODE_SWITCH)/plain_mux.log,+define+MODE_SWITCH_PLAIN_MUX)
+
+# Pass only when the plain multiplexer is caught with a short phase
+mode-switch-selftest: $(MODE_SWITCH_PLAIN_MUX) | sim-tool
+	@if $(MAKE) --no-print-directory mode-switch-plain-mux; then \
+	  echo "mode-switch-selftest: FAIL (the bench passed with a plain clock multiplexer)"; exit 1; fi
+	@grep -q "ERROR short .* phase of" $(MODE_SWITCH)/plain_mux.log || \
+	  { echo "mode-switch-selftest: FAIL (the plain-mux run failed for another reason, see $(MODE_SWITCH)/plain_mux.log)"; exit 1; }
+	@echo "mode-switch-selftest: PASS (plain multiplexer caught: $$(grep -o 'short phases [0-9]*' $(MODE_SWITCH)/plain_mux.log))"

@@ -28,8 +28,8 @@ set_output_delay {*}$outside -max 5.0 $list_outputs
 set_output_delay {*}$outside -min 0.0 $list_outputs
 
 # Scan ports outside shift
-# A chain ends in a lockup latch that passes data on the falling edge, so scan_out is half a period late by design. The chains are used only in shift, so here they get a zero budget that keeps them timed without an exception.
+# A chain ends in a lockup latch that passes data on the falling edge, so scan_out is half a period late by design. The chains are used only in shift, so here scan_out gets a token 1.0 ns budget that keeps it timed without an exception.
 set_input_delay {*}$outside -max 5.0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 0.0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 1.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

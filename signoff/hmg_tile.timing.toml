@@ -78,11 +78,11 @@ name = ["lst_valid", "lst_end", "lst_bin", "lst_count"]
 modes = ["scan_shift"]
 output_ns = [0.0, 20.0]
 
-# Chain ends outside shift, at zero because they leave through a lockup latch on the falling edge
+# Chain ends outside shift, a token budget because they leave through a lockup latch on the falling edge
 [[timing.port]]
 name = ["scan_out"]
 modes = ["short_range", "long_range"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 1.0]
 
 # Chain ends to the top's pins in shift
 [[timing.port]]

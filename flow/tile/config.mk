@@ -32,7 +32,9 @@ export SKIP_REPORT_METRICS = 0
 
 # Floorplan
 export TILE_UTILIZATION = 0.53
-export TILE_REPAIR_GROWTH = 0.05
+# Placement repair, the clock tree and hold buffers add about 10% to the synthesized and scanned cells, and the
+# utilization target holds for the final database.
+export TILE_REPAIR_GROWTH = 0.10
 export TILE_CORE_MARGIN = 10
 export TILE_SRAM_CHANNEL = 100
 export MACRO_PLACE_HALO = 10 10
@@ -45,7 +47,7 @@ export PDN_TCL = $(TILE_FLOW)pdn.tcl
 # Scan
 export TILE_CHAINS = 2
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)post_global_place.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -71,3 +73,8 @@ export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(TILE_FLOW)fastroute.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ECO
+# The ECO mends only the misses that extraction shows, so its hold margin is small to avoid delay cells on paths
+# that already meet hold.
+export ECO_HOLD_SLACK_MARGIN = 0.02

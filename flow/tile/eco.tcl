@@ -61,7 +61,7 @@ global_route -start_incremental
 # Repair slew, capacitance, setup and hold
 repair_design -verbose
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
 
 # Legalize only new and resized cells, then free the rest again
 detailed_placement

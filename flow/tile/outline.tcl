@@ -28,7 +28,7 @@ set flop_master [[ord::get_db] findMaster sg13g2_dfrbpq_1]
 set scan_growth [expr {$flop_count * ([$scan_master getWidth] - [$flop_master getWidth]) \
   * [$flop_master getHeight] / double($dbu * $dbu)}]
 
-# Size the core at the target utilization, with room for the buffers that placement repair adds
+# Size the core at the target utilization, with room for the buffers that repair and the clock tree add
 set placed_area [expr {($cell_area + $scan_growth) * (1.0 + $::env(TILE_REPAIR_GROWTH))}]
 set core_area [expr {($placed_area + $macro_area) / $::env(TILE_UTILIZATION)}]
 

@@ -60,7 +60,8 @@
       "+test=window",
       "+test=short_frames",
       "+test=errors",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=clusters"
     ]
   },
   "spec": "doc/specification.rst",

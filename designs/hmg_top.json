@@ -17,7 +17,8 @@
             "seconds": 40,
             "plusargs": ["+test=workload", "+test=long_range", "+test=reset_core", "+test=reset_rd", "+test=stall",
                          "+test=forward", "+test=offsets", "+test=window", "+test=short_frames", "+test=errors",
-                         "+test=random +seed=1"]},
+                         "+test=random +seed=1",
+                         "+test=clusters"]},
   "spec": "doc/specification.rst",
   "model": "model/hmg_model.py",
   "macros": ["RM_IHPSG13_2P_256x16_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "hmg_tile"],

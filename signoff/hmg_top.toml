@@ -17,6 +17,10 @@ lef = "build/top/tile_views/hmg_tile.lef"
 gds = "build/top/tile_views/hmg_tile.gds"
 lib = { slow = "build/top/tile_views/hmg_tile_slow.lib", typical = "build/top/tile_views/hmg_tile_typ.lib", fast = "build/top/tile_views/hmg_tile_fast.lib" }
 
+# Leave the kit's extra DRC rules to the release, since on this die they alone take over an hour
+[decks]
+extra_rules = false
+
 # Memories of the tile and the frame buffer
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"

@@ -9,8 +9,8 @@ TOP_REPO := $(abspath $(TOP_FLOW_DIR)/../..)
 TOP_BUILD := $(TOP_REPO)/build/top
 export WORK_HOME = $(TOP_BUILD)
 
-# Tile abstract
-TILE_ABSTRACT := $(TOP_REPO)/build/tile/abstract
+# Tile views, as copied when the floorplan was made
+TILE_ABSTRACT := $(TOP_BUILD)/tile_views
 export TILE_LEF = $(TILE_ABSTRACT)/hmg_tile.lef
 
 # Frame buffer memory
@@ -23,7 +23,9 @@ export ADDITIONAL_SLOW_LIBS = $(TILE_ABSTRACT)/hmg_tile_slow.lib \
 export ADDITIONAL_FAST_LIBS = $(TILE_ABSTRACT)/hmg_tile_fast.lib \
                               $(SRAM_DIR)/lib/$(FB_SRAM)_fast_1p32V_m55C.lib
 export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
 export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_GDS = $(TILE_ABSTRACT)/hmg_tile.gds $(SRAM_DIR)/gds/$(FB_SRAM).gds
 
 # Synthesis
 export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/hmg_top.v
@@ -48,13 +50,46 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export TOP_MERGE_MODULES = u_merge u_fifo0 u_fifo1 u_fifo2 u_fifo3 u_dec
 export TOP_READOUT_MODULES = u_fb u_rd
 
-# Routing layers
+# Routing layers, with the tile's tracks
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export MAKE_TRACKS = $(TOP_REPO)/flow/tile/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+
+# Scan
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export NUM_CORES = 4
+export OR_SEED = 1
 export SKIP_REPORT_METRICS ?= 0
+
+# Repair
+# Keep a third of the slew limit and a fifth of the load limit in hand, since the frame-buffer nets that reach
+# both banks route longer than placement foretells
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# Clock tree
+# The core tree starts at a trunk of matched inverter pairs from the mux to a tap on the spine, so the
+# tree builder gets the tap and the other roots by name and leaves the trunk as it stands.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
+export TOP_TRUNK_CELL = sg13g2_inv_8
+export TOP_TRUNK_STEP = 190
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 \
+  -clk_nets "clk_core_tap clk_read_root clk_range_root hclk_a hclk_b rd_clk scan_clk"
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export TOP_CTS_SDC = $(TOP_BUILD)/results/ihp-sg13g2/hmg_top/base/1_2_yosys.sdc
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

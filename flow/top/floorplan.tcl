@@ -27,8 +27,9 @@ set site_width 0.48
 set row_height 3.78
 
 # Block the notch for cells, routing and power
-set notch_left [expr {$die_width * (1.0 - $::env(TOP_NOTCH_WIDTH))}]
-set notch_bottom [expr {$die_height * (1.0 - $::env(TOP_NOTCH_HEIGHT))}]
+# Snap its corner up to 10 nm, since straps that end at an edge off the manufacturing grid break the rules
+set notch_left [snap [expr {$die_width * (1.0 - $::env(TOP_NOTCH_WIDTH))}] 0.01]
+set notch_bottom [snap [expr {$die_height * (1.0 - $::env(TOP_NOTCH_HEIGHT))}] 0.01]
 set notch_box [list [um $notch_left] [um $notch_bottom] [$die xMax] [$die yMax]]
 odb::dbBlockage_create $block {*}$notch_box
 foreach layer [$tech getLayers] {
@@ -75,7 +76,7 @@ set row_y [snap [expr {$margin + $strip}] $row_height]
 set t0_x [snap $margin $site_width]
 set t1_x [snap [expr {$t0_x + $tile_width + $channel}] $site_width]
 set t2_x [snap [expr {$t1_x + $tile_width + $channel}] $site_width]
-set t3_x [snap [expr {$t0_x + $tile_width}] $site_width]
+set t3_x $t1_x
 set t3_y [snap [expr {$row_y + $tile_height + $channel}] $row_height]
 set placement [dict create \
   0 [list $t0_x $row_y MY] \
@@ -116,9 +117,9 @@ set bank_master [[dict get $banks 0] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 
-# Leave a 60 um channel between the banks for the write and read registers
-set bank_gap 60.0
-set bank_x [snap 80.0 $site_width]
+# Leave an 80 um channel between the banks for the write and read registers, and 120 um for the readout pins' nets
+set bank_gap 80.0
+set bank_x [snap 120.0 $site_width]
 set bank0_y [expr {floor(($die_height - $margin - $bank_height) / $row_height) * $row_height}]
 set bank1_y [expr {floor(($bank0_y - $bank_gap - $bank_height) / $row_height) * $row_height}]
 place_macro -macro_name [[dict get $banks 0] getName] -location [list $bank_x $bank0_y] -orientation R0
@@ -168,8 +169,8 @@ proc cell_area {cells} {
   return $area
 }
 
-# Hold the merge loop, list FIFOs and decoder at the junction
-set junction_x $t3_x
+# Hold the merge loop, list FIFOs and decoder at the junction, west of the top-region channel
+set junction_x [expr {$t0_x + $tile_width}]
 set junction_y [expr {$row_y + $tile_height}]
 set merge_cells [members $::env(TOP_MERGE_MODULES)]
 if {[llength $merge_cells] > 0} {
@@ -179,11 +180,11 @@ if {[llength $merge_cells] > 0} {
     [expr {$junction_y + $merge_height}]] $merge_cells
 }
 
-# Hold frame buffer and readout around the banks
+# Hold frame buffer and readout beside and between the banks
+# Keep the region off the strip under the lower bank, whose nets would cross the bank on the few layers it leaves free
 set readout_cells [members $::env(TOP_READOUT_MODULES)]
 if {[llength $readout_cells] > 0} {
-  fence readout_region [list $core_left [expr {$bank1_y - 100.0}] [expr {$bank_x + $bank_width + 100.0}] $core_top] \
-    $readout_cells
+  fence readout_region [list $core_left $bank1_y [expr {$bank_x + $bank_width + 200.0}] $core_top] $readout_cells
 }
 
 source [file join [file dirname [info script]] pins.tcl]

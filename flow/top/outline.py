@@ -34,8 +34,8 @@ def main():
     width_row = 2 * margin + 3 * tile_width + 2 * channel
     height_stack = 2 * margin + strip + 2 * tile_height + channel
 
-    # T3 starts at the east edge of T0 and must end clear of the notch
-    width_notch = (margin + 2 * tile_width + clearance) / (1 - notch_width)
+    # T3 stands over T1, past the top-region channel, and must end clear of the notch
+    width_notch = (margin + 2 * tile_width + channel + clearance) / (1 - notch_width)
 
     height = max(height_stack, width_row / 2, width_notch / 2)
     height = math.ceil(height / ROW_HEIGHT) * ROW_HEIGHT

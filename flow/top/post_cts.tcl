@@ -1,0 +1,26 @@
+# Port budgets on the built tree
+
+# Buffer the clock ports that drive only the muxes' few registers, since the tree builder leaves them bare
+foreach port {hclk_a hclk_b rd_clk scan_clk} {
+  set net [[ord::get_db_block] findNet $port]
+  set loads [$net getITerms]
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match "sg13g2_buf_*" [$first getName]]} {
+    continue
+  }
+  insert_buffer -net $port -buffer_cell sg13g2_buf_4 -buffer_name clk_port_buffer_$port -net_name clk_port_$port
+  puts "Post tree: buffered the clock port $port"
+}
+
+# Read the constraints again, so that port delays count from the tree's mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(TOP_CTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold against the new budgets
+repair_timing_helper
+
+# Legalize the repair buffers
+detailed_placement
+check_placement -verbose

@@ -28,11 +28,11 @@ set_input_delay {*}$outside -min 0.4 [get_ports {ts_valid* ts_bin*}]
 set_input_delay {*}$outside -max 3.4 [get_ports {ts_valid* ts_bin*}]
 
 # Scan ports on hclk_a
-# The tester is idle outside shift. scan_in keeps the frame stream's budget. The chains end in lockup latches that pass data on the falling edge, so scan_out gets a zero budget, which keeps the tile chain pins behind these ports timed without an exception.
+# The tester is idle outside shift. scan_in keeps the frame stream's budget. The chains end in lockup latches that pass data on the falling edge, so scan_out gets only a nominal 0.1 ns budget, which keeps the tile chain pins behind these ports timed without an exception.
 set_input_delay {*}$outside -min 0.4 [get_ports scan_in*]
 set_input_delay {*}$outside -max 3.0 [get_ports scan_in*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
-set_output_delay {*}$outside -max 0.0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 0.1 [get_ports scan_out*]
 
 # Readout on rd_clk
 set outside [at_mean_arrival rd_clk]

@@ -47,7 +47,7 @@ from = ["rst_n", "rd_rst_n"]
 modes = ["short_range", "long_range"]
 reason = "each reset asserts at once and is released by a two-flop synchronizer on its own clock"
 
-# Scan ports outside shift: scan_in on the frame stream's budget, scan_out at zero because the
+# Scan ports outside shift: scan_in on the frame stream's budget, scan_out at a nominal 0.1 ns because the
 # chains end in lockup latches that pass data on the falling edge
 [[timing.port]]
 name = ["scan_in"]
@@ -62,7 +62,7 @@ input_ns = [0.4, 4.0]
 [[timing.port]]
 name = ["scan_out"]
 modes = ["short_range", "long_range"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 
 # Tester budgets in shift, a quarter of the scan period
 [[timing.port]]

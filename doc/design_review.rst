@@ -30,7 +30,7 @@ covering test or run.
        write whose read data is used.
      - +test=forward (same-bin events 1 to 5 cycles apart, patterns
        b,b,x,b and b,x,b,b)
-     - test written, to run
+     - passes on the RTL (12 runs, commit of this table); the collision assertion never fired
    * - R2
      - With one set of header and peak registers, a readout stalled across
        two frame ends sends one frame's list under the next frame's header.
@@ -43,7 +43,7 @@ covering test or run.
      - +test=stall, +test=reset_core (rst_n with rd_ready low in header and
        peak words), +test=reset_rd (rd_rst_n mid-frame and 0 to 3 cycles
        after a last word)
-     - test written, to run
+     - passes on the RTL and in the top's gate-level runs (top run 10)
    * - R3
      - With every tile pin on the north edge, 135 to 191 nets cross the
        40 um spine between T1 and T3, which has about 180 usable tracks.
@@ -52,9 +52,7 @@ covering test or run.
        T2's nets, the broadcast to T2 and the clock use the spine. Every
        40 um cut is counted and kept under about 60%.
      - scripts/cut_tracks.py, overflow map of the top's global route
-     - script written, to run. The first count puts channel A at 84%. Open,
-       settled with the top's global route (Foxtrot-HMG specification,
-       section Routing cuts).
+     - open. Placed top after T3 moved over T1: spine 56.6%, channel A 19.7%, channel B 0%, top-region channel 5.4%. Global route of top run 10: 399 tracks over in all, against 5,564 before T3 moved
    * - R4
      - A case analysis on range_sel or scan_mode stops at the first
        synchronizer flop of a glitch-free mux. All three clocks then reach
@@ -65,7 +63,7 @@ covering test or run.
        by instance pin.
      - Timing runs of the constraints (in short_range no path from hclk_b,
        only hclk_a at u_tile0/clk)
-     - constraints written, to run
+     - passes: early and whole sign-off of the top find no hclk_b path in short range (top run 10)
    * - R5
      - hclk_a's phases are exactly 3.75 ns, so any rise and fall mismatch in
        the buffers, muxes and trunk gives a phase under 3.75 ns at every tile
@@ -77,7 +75,7 @@ covering test or run.
        width at every register and SRAM.
      - tests/mode_switch_tb.sv (shortest phase per tile clk), clock report
        per tile pin and mode
-     - to write
+     - passes: shortest phase 3.750 ns at every tile clk in the mode-switch bench (RTL, mixed and netlist levels); distortion 28 to 30 ps slow, 12 to 14 ps fast (top run 10)
    * - R6
      - Four identical tiles decode a broadcast write alike, so a write to
        lane 9's offset also sets lanes 1, 5 and 13.
@@ -85,7 +83,7 @@ covering test or run.
      - tile_id input tied to the instance number, and the tile takes a write
        only when cfg_addr[3:2] equals it.
      - +test=offsets (16 different offsets, a frame on every tile)
-     - test written, to run
+     - passes on the RTL
    * - R7
      - Frame start and end reach the ingress some cycles after the frame
        words, later in T2 than elsewhere. A bench driving every lane in every
@@ -97,7 +95,7 @@ covering test or run.
        in-frame cycles.
      - +test=workload (FIGURE events_per_cycle), +test=window (lanes 0 and 8
        at S + D - 1, S + D, E + D - 1, E + D)
-     - test written, to run
+     - passes: events_per_cycle 16.00, frame edges as specified
    * - R8
      - The tile merge reads the kept clusters until about 510 cycles after
        frame end. A following frame shorter than about 220 cycles starts its
@@ -109,7 +107,7 @@ covering test or run.
      - +test=short_frames and +test=long_range (100, 150 and 200-cycle frames
        at the minimum gap in both modes), full lists at K = 4 with 256-cycle
        frames at the minimum gap
-     - test written, to run. Full-list case to write.
+     - passes on the RTL, including four 256-entry lists at K = 4 with 272 and 280-cycle gaps (list_cycles 549)
    * - R9
      - The core clock stops for up to about 40 ns after a range_sel change.
        A frame or configuration word sent then is lost, and just after the
@@ -122,7 +120,7 @@ covering test or run.
      - tests/mode_switch_tb.sv (change moved across the last 10 cycles of the
        gap and across a configuration write, FRAME_START 280 receiver cycles
        after FRAME_END across a switch, both directions)
-     - to write
+     - passes at RTL, mixed and netlist levels (34 switches, 36 frames)
    * - R10
      - A glitch-free test mux releases its functional side only on edges of
        the functional clock. With hclk_a and hclk_b held in scan shift,
@@ -133,7 +131,7 @@ covering test or run.
        with the clocks stopped and both resets asserted.
      - Scan shift simulation from power-up through every chain, four-state
        simulation (no tile clk unknown after reset)
-     - to come
+     - passes on the RTL and with the tiles' netlists; the top netlist level has not been run
    * - R11
      - With about 2.9 ns of insertion and pin-referenced delays, the 0.4 ns
        minimum input delay would fail hold by about 1.9 ns on 161 port bits.
@@ -144,14 +142,14 @@ covering test or run.
        reference.
      - Timing runs, hold at the fast and slow corners from ts_*, fs_* and
        rd_ready in both functional modes after the clock tree
-     - constraints written, to run
+     - passes: functional hold met at every corner (top run 10, +0.089 ns fast)
    * - R12
      - The outline sum gives W = 3,605 um, not 3,604, and at 3,604 um T3
        crosses into the notch by 0.4 um.
      - low
      - First estimate 3,606 x 1,803 um, redone from the first placed tile.
      - scripts/check_floorplan.py (no cell, pin or wire in the notch)
-     - to write
+     - passes: check_floorplan.py finds nothing in the notch, and fails on a cell moved into it
    * - S1
      - If rst_n reset the readout test mux's enables, a core reset during a
        readout would pass a short pulse to the readout tree and then stop it
@@ -161,7 +159,7 @@ covering test or run.
        changes only with both resets asserted.
      - +test=reset_core (the readout goes on and completes the word),
        four-state scan simulation
-     - test written, to run. Four-state simulation to come.
+     - passes on the RTL and in the four-state runs
    * - S2
      - A short readout reset, such as a 5 ns rd_rst_n pulse while a range
        switch has stopped the core clock, can leave the two sides
@@ -170,7 +168,7 @@ covering test or run.
      - Each reset's request is held in its own domain until the other domain
        acknowledges it.
      - +test=reset_rd (short pulse), tests/mode_switch_tb.sv
-     - +test=reset_rd written, to run. Mode-switch bench to write.
+     - passes: short rd_rst_n pulses in +test=reset_rd and during stopped core clocks in the mode-switch bench
    * - S3
      - A dropped short frame corrupts a neighbouring frame. A 100-cycle frame
        2 ends while frame 1's clusters are still leaving the tiles, and its
@@ -180,4 +178,4 @@ covering test or run.
        extractors ignore the swept bins and keep the previous clusters. The
        272-cycle busy time starts at a discarded FRAME_END too.
      - +test=short_frames
-     - test written, to run
+     - passes on the RTL

@@ -455,7 +455,9 @@ synchronous reset through the same depth as the broadcast, and the top's own
 core logic uses a copy delayed to match, so the top and every tile leave reset
 on the same edge. The core logic leaves reset at most 24 cycles of the
 selected clock after rst_n rises. This covers the restart of the clock muxes,
-the synchronizer and the reset pipeline.
+the synchronizer and the reset pipeline. In the RTL the first frame-stream word
+is decoded 10 core cycles after the rising edge of rst_n, at every reset, as the
+top testbench measures.
 
 .. list-table::
    :header-rows: 1

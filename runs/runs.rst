@@ -1,0 +1,51 @@
+Runs
+====
+
+Every run below was made from this repository's scripts at the commit named in its record. Timing is at the
+slow corner (1.08 V, 125 C) in short range unless the column says otherwise, with 5% variation and 3% setup
+uncertainty. Tile figures from run 4 on are routed and extracted. Area is cells, taps and macros over the
+core (tile) or the flow's design area (top).
+
+Tile (hmg_tile)
+---------------
+
+=== ======================== ========= ========= ========= ============== ================= ===== =============
+Run Stage reached            WNS (ns)  TNS (ns)  Hold (ns) Overflow       Router DRC        Util. Cells
+=== ======================== ========= ========= ========= ============== ================= ===== =============
+1   placed                   -0.955    -1.803    +0.149    not routed     not routed        54.5% 14,208
+2   routed, extracted        -1.644    -57.19    +0.191    0/1/5          0                 54.6% 18,458
+4   final, extracted         +0.506    0         +0.063    0/3/8          0                 54.3% 18,287
+5   final, extracted         +0.379    0         +0.069    0/2/6          0                 54.4% 18,360
+6   final, extracted         +0.518    0         +0.057    0/2/3          0                 52.7% 18,116
+7   final, whole sign-off    +0.370    0         +0.050    0/1/3          0, DRC and LVS    52.9% 18,322
+=== ======================== ========= ========= ========= ============== ================= ===== =============
+
+Hold is the worst at the fast corner from run 4 on. Overflow is the global router's first-pass count per
+layer group. Runs 1 and 2 failed only at the scan outputs before their budget was set, apart from run 2's
+routed inputs (see the record).
+
+Top (hmg_top)
+-------------
+
+===== ============================= ================ ========= ========= ================ ========== ===========
+Run   Stage reached                 WNS / TNS (ns)   Long WNS  Hold (ns) Overflow         Router DRC Area (um2)
+===== ============================= ================ ========= ========= ================ ========== ===========
+5p    placed, ideal clocks          -0.013 / -0.018  +1.312    not timed not routed       not routed not given
+2     global route failed           +0.028 / 0       not timed +0.100    5,564 (GRT-0116) none      4,899,660
+3     detailed route                +0.808 / 0       not timed +0.101    509              51         4,906,426
+5     detailed route                +0.720 / 0       not timed +0.103    526              1          4,924,539
+6     GDS, own clock trunk          +0.516 / 0       not timed +0.100    654              0          5,036,905
+8     GDS, whole sign-off           +0.444 / 0       not timed +0.103    330              0          5,032,449
+10    GDS, whole sign-off           +0.346 / 0       +0.496    +0.089    399              1          5,036,502
+===== ============================= ================ ========= ========= ================ ========== ===========
+
+Top figures up to run 8 are the flow's own after global-route repair. Run 10's are the sign-off's (setup and
+hold) and the flat timing's (long range), with every tile's netlist and parasitics.
+
+Records
+-------
+
+- Tile runs 2 to 4: port budgets on the built tree
+- Tile runs 5 to 7: outline, scan ports and the first whole sign-off
+- Top runs 1 to 3: fences and the junction
+- Top runs 5 to 10: clock trunk and the whole sign-offs

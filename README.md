@@ -1,0 +1,99 @@
+# Foxtrot-HMG
+
+Foxtrot-HMG is the macropixel histogram merger of a stacked SPAD lidar receiver. It takes 16 timestamp lanes (one
+event per pixel per core cycle), keeps a 256-bin histogram of 16-bit counts for each pixel in two-port SRAMs, and in the
+frame gap reads and clears every histogram, keeps the four strongest five-bin clusters of each pixel, merges them into
+one bin-ordered list of 20-bit sums and picks the four strongest peaks. Frames leave through a 32-bit valid/ready
+readout on their own clock. The block is built in IHP SG13G2 at 133.33 MHz (slow corner, 1.08 V, 125 C) as four
+hardened tile partitions (hmg_tile, 4 SRAMs each) and a top (hmg_top, 2 frame-buffer SRAMs) on an L-shaped die.
+
+![Routed top, run 10](doc/images/hmg_top_run10.png)
+
+Routed top of run 10: T0, T1 and T2 along the bottom, T3 over T1 in the vertical arm, the frame-buffer banks at the
+north-west and the notch (shaded) blocked for cells, routing and power.
+
+**Status: not signed off.** Both levels are routed and streamed to GDS. The tile passes every layout, timing and deck
+check of its whole sign-off run; its gate-level simulation from a random start fails in the top's readout RTL. The top
+meets timing in both functional modes but fails eleven checks. Every open item stands in `signoff/pending`.
+
+## Targets and results
+
+Figures come from commit `85626f3` and the runs named (see `runs/`). Tile run 7 and top run 10 are the last of each.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sustained events per cycle | at least 16 | 16.00 | testbench workload |
+| List complete after frame end, K = 4 | at most 560 cycles | 549 (four 256-entry lists) | testbench workload |
+| Tile setup, short range, slow corner | 0 ns | +0.370 ns | tile run 7, sign-off |
+| Tile setup, long range, slow corner | 0 ns | +1.695 ns | tile run 7 |
+| Tile hold, fast corner | 0 ns | +0.050 ns | tile run 7, sign-off |
+| Top setup, short / long range, slow corner | 0 ns | +0.346 / +0.567 ns | top run 10, sign-off |
+| Top hold, functional modes, fast corner | 0 ns | +0.089 ns | top run 10, sign-off |
+| Top hold, scan shift | 0 ns | -0.188 ns (5 rd_data outputs) | top run 10, sign-off; open |
+| Flat timing, all tiles' parasitics, short range slow | 0 ns | +0.243 / +0.211 ns setup / hold | top run 10, `make flat-timing-top` |
+| Core clock insertion, port through the muxes, both modes | at most 5.1 ns | 3.62 to 3.84 ns | top run 10, `make clock-report-top` |
+| Core clock skew across tiles and top | at most 0.7 ns | 0.215 ns | top run 10 |
+| rd_clk insertion and skew | 3.0 ns, 0.5 ns | 1.73 to 1.85 ns, 0.124 ns | top run 10 |
+| Duty-cycle distortion at tile clock pins | reported | 28 to 30 ps slow, 12 to 14 ps fast | top run 10 |
+| Shortest clock phase at any tile clock pin across range switches | at least 3.75 ns | 3.750 ns | mode-switch bench, RTL, mixed and netlist |
+| Tile utilization (cells, taps and macros over core) | 53% | 52.9% | tile run 7, `scripts/utilization.py` |
+| Channels between tiles | at most 40 um | 40 um | top floorplan |
+| Track use of each 40 um cut | about 60% | spine 56.6%, channel A 19.7%, top-region channel 5.4%, channel B 0% | placed top, `make cut-tracks` |
+| Static IR drop, tile | 1.5% | 0.0245% | tile run 7, sign-off |
+| Static IR drop, top | 1.5% | 0.376% | top run 10, sign-off |
+| Tile cells, planned 14,000 (limit of the specification 28,000) | estimate | 14,776 synthesized, 18,322 final | tile run 7 |
+| Top cells, planned 9,000 (limit of the specification 18,000) | estimate | 13,580 synthesized | top run 10 |
+
+K is 4: the tile came to 9,386 cells at K = 2, 12,263 at K = 3 and 15,129 at K = 4 at its first synthesis, and K = 4
+is nearest the 14,000-cell estimate. The tile outline is 1238.88 x 907.20 um and the die 3923.64 x 1961.82 um, with the
+notch at the upper right (0.35 W by 0.45 H). Top power is 32.3 mW and tile power 22.7 mW on the workload.
+
+## What is closed and what is open
+
+Closed: the specification, the reference model and its tests, the RTL of both levels, the testbench (12 runs, coverage
+99.4% of lines and 97.7% of branches at the top and 100% at the tile, mutants 28 of 30 and 20 of 20 at both levels), the
+mode-switch simulation at three levels, the scan shift simulation of the tile's chains, the equivalence of the tile's
+placed netlist to the RTL, and the tile's layout, timing, DRC and LVS.
+
+Open (details and figures in `signoff/pending`):
+
+- Tile gate-level simulation from a random start fails in the top's readout RTL, not yet diagnosed.
+- Top: shift-mode hold on rd_data outputs, frame-buffer slew and load, readout-tree slew at the typical corner, shift
+  port skew, one TopMetal1 spacing marker and three antenna nets, NWell spacing beside the frame-buffer banks, crossing
+  entries for the bank handshake and header registers, and the levels check (no tile sign-off on the merged tile GDS).
+- The top's scan_out budget of 0.1 ns outside shift was set after run 10 and has not been timed on a routed top.
+- The four-state run with the tiles' netlists leaves scan_out unknown after reset until the first sweep.
+- No run is recorded in `runs/signoff.csv` yet, and RTL freeze has not been declared.
+
+## Using the repository
+
+The checks that every change must pass run with
+
+    make ci
+
+which runs the Python tests, the function sign-off of both levels with mutants, the tile through global placement with
+its constraint, macro and supply checks, the equivalence proof and its self-test, the early sign-off of both levels, the
+top through global placement and the floorplan check. It ends with a line `N passed, N failed`.
+
+`make gds-tile abstract-tile` and then `make gds-top` build both levels from a clean checkout into `build/`, which is
+never committed. `make handoff` gathers the hand-off views of both levels (GDS, the tile's LEF and Liberty per corner,
+netlists, SPEF and the constraints of each mode) in `build/handoff/`. `make timing-tile`, `make flat-timing-top` and `make clock-report-top` give the routed timing and clock
+figures above. The scan, four-state and mode-switch simulations run with `make scan-tile`, `make four-state`,
+`make powerup-scan` and `make mode-switch`.
+
+## Required tools
+
+- The `signoff` command, which judges both levels (`signoff run signoff/hmg_tile.toml`, then `signoff/hmg_top.toml`).
+  Only its SIGNOFF PASS counts as signed off.
+- The synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, with their versions
+  and the step each one runs. Nothing outside `tools/` names them.
+- OpenROAD and the OpenROAD flow scripts with their IHP SG13G2 platform, the IHP SG13G2 PDK (cells and SRAMs), KLayout,
+  Magic, Netgen and Verilator, as installed on the build machine.
+
+## Documents
+
+- `doc/specification.rst`: the specification, with floorplan, clocking and derived budgets.
+- `doc/interface.rst`: ports, registers and every case where requests meet.
+- `doc/design_review.rst`: review findings with the test or run that covers each.
+- `doc/integration.rst`: notes for chip integration.
+- `runs/`: the runs table and the records of the runs that decided something.

@@ -54,8 +54,8 @@ signoff_step() {
 step pytest "$PYTEST_PYTHON" -m pytest -q model tests
 
 # Testbench and mutants of the top, testbench of the tile
-step top-function signoff_step signoff/hmg_top.toml --only lock,design,bench,mutants --out build/ci/top_function
-step tile-function signoff_step signoff/hmg_tile.toml --only lock,design,bench --out build/ci/tile_function
+step top-function signoff_step signoff/hmg_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
+step tile-function signoff_step signoff/hmg_tile.toml --only lock,design,bench,coverage --out build/ci/tile_function
 
 # Tile through global placement with its checks, then its equivalence to the RTL
 step ci-flow make ci-flow

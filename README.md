@@ -24,6 +24,8 @@ Figures come from commit `85626f3` and the runs named (see `runs/`). Tile run 7 
 |---|---|---|---|
 | Sustained events per cycle | at least 16 | 16.00 | testbench workload |
 | List complete after frame end, K = 4 | at most 560 cycles | 549 (four 256-entry lists) | testbench workload |
+| Placed setup, tile, short / long range, slow corner | -0.375 ns | +0.806 / +2.13 ns apart from scan_out, whose budget was then unset (-1.089 / -1.164 with it) | tile run 2, placed |
+| Placed setup, top, short / long range, slow corner | -0.375 ns | -0.013 / +1.312 ns | top run 5, placed |
 | Tile setup, short range, slow corner | 0 ns | +0.370 ns | tile run 7, sign-off |
 | Tile setup, long range, slow corner | 0 ns | +1.695 ns | tile run 7 |
 | Tile hold, fast corner | 0 ns | +0.050 ns | tile run 7, sign-off |

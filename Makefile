@@ -239,6 +239,11 @@ clean-tile:
 ci:
 	@bash scripts/ci.sh
 
+# Whole sign-off from a clean checkout: both levels built, signed off and judged by the project's own scripts
+.PHONY: signoff
+signoff:
+	@bash scripts/make_signoff.sh
+
 # Hand-off views of both levels
 HANDOFF := $(BUILD)/handoff
 

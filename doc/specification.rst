@@ -1026,6 +1026,40 @@ are candidates, and together they bring every cut to 54% or less:
 
 Neither change is in the pin placement yet.
 
+Frozen outline
+--------------
+
+The estimates above were redone from the first placed tile, and the outline
+was fixed at RTL freeze. It is the outline of the signed-off layouts, and the
+specification limits each level's die area to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Item
+     - Size
+     - Area limit
+   * - Tile die, at 53% utilization
+     - 1,238.88 x 907.20 um
+     - 1,124,000 um2
+   * - Top bounding box, 2:1
+     - 3,923.64 x 1,961.82 um
+     - 7,700,000 um2
+   * - Notch, 0.35 W x 0.45 H
+     - x >= 2,550.37 um, y >= 1,079.01 um
+     -
+   * - T0 (MY), T1, T2 at y = 60.48 um
+     - x = 20.16, 1,299.36 and 2,578.56 um
+     -
+   * - T3 (MX)
+     - x = 1,299.36 um, y = 1,009.26 um
+     -
+
+Tile positions are the lower-left corners of their placed boxes. The channels
+between the tiles stay at 40 um, and the tables above keep their first
+estimates for reference.
+
 Power and IR drop
 -----------------
 

@@ -9,6 +9,11 @@ synth = "build/tile/synth/synth.v"
 def = "build/tile/final.def"
 gds = "build/tile/hmg_tile.gds"
 
+# Leave out the kit's extra DRC rules, as a release run of over 10,000 cells does too, so make signoff checks them
+# in a drc-only run of its own on the final layout
+[decks]
+extra_rules = false
+
 # Histogram memories
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"

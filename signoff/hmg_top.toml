@@ -17,7 +17,8 @@ lef = "build/top/tile_views/hmg_tile.lef"
 gds = "build/top/tile_views/hmg_tile.gds"
 lib = { slow = "build/top/tile_views/hmg_tile_slow.lib", typical = "build/top/tile_views/hmg_tile_typ.lib", fast = "build/top/tile_views/hmg_tile_fast.lib" }
 
-# Leave the kit's extra DRC rules to the release, since on this die they alone take over an hour
+# Leave out the kit's extra DRC rules, as a release run of over 10,000 cells does too, so make signoff checks them
+# in a drc-only run of its own on the final layout
 [decks]
 extra_rules = false
 

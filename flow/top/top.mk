@@ -158,12 +158,15 @@ FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CAP_SCALE=$(T
   $(PNR_EXE) -threads 4 -no_init -exit $(TOP_REPO)/scripts/flat_timing.tcl > $(TOP_FLAT)/$(1)_$(2).txt 2>&1;
 endef
 
+TOP_FLAT_REPORTS = $(foreach mode,$(TOP_FLAT_MODES),$(foreach corner,$(TOP_FLAT_CORNERS),$(TOP_FLAT)/$(mode)_$(corner).txt))
+
 flat-timing-top: $(TOP_BUILD)/hmg_top.spef
 	@test -f $(TILE)/final.spef || { echo "top: no tile parasitics in $(TILE)/final.spef"; exit 1; }
 	@mkdir -p $(TOP_FLAT)
 	@$(foreach mode,$(TOP_FLAT_MODES),$(foreach corner,$(TOP_FLAT_CORNERS),$(call flat_timing,$(mode),$(corner))))
-	grep -h "^RESULT" $(TOP_FLAT)/*_*.txt | tee $(TOP_FLAT)/summary.txt
-	grep -h "^CLOCK" $(TOP_FLAT)/*_*.txt > $(TOP_FLAT)/clock_report.txt
+	grep -h "^RESULT" $(TOP_FLAT_REPORTS) | tee $(TOP_FLAT)/summary.txt
+	grep -h "^CLOCK" $(TOP_FLAT_REPORTS) > $(TOP_FLAT)/clock_report.txt
+	python3 $(TOP_REPO)/scripts/flat_timing_judge.py $(TOP_FLAT)/summary.txt
 
 clock-report-top: flat-timing-top
 	grep " all \| duty " $(TOP_FLAT)/clock_report.txt

@@ -69,6 +69,24 @@ passed_step() {
   awk -v name="$1" '$1 == name && $2 == "PASS" { found = 1 } END { exit !found }' "$OUT/verdicts.txt"
 }
 
+# Run the drc check alone on a configuration; its verdict is PARTIAL, so the check's own line decides
+run_drc() {
+  local name=$1 config=$2 out=$3
+  shift 3
+  local log=$LOGS/$name.log
+  local begin=$SECONDS
+  progress "$name: signoff run $config --only drc $*, log $log"
+  signoff run "$config" --out "$out" --only drc "$@" > "$log" 2>&1 < /dev/null
+  local status=$?
+  local line
+  line=$(grep -E "^[A-Z]+ +drc " "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [[ "$line" == PASS* ]] && grep -q "^SIGNOFF PARTIAL" "$log"; then
+    verdict "$name" PASS "($((SECONDS - begin)) s) $(echo "$line" | tr -s ' ')"
+  else
+    verdict "$name" FAIL "($((SECONDS - begin)) s, exit $status) ${line:-no drc line}"
+  fi
+}
+
 # Copy a configuration with the kit's extra DRC rules on, for a drc-only run
 extra_rules_config() {
   local config=$1 copy=$2
@@ -102,7 +120,7 @@ if [ $built = yes ]; then
   for level in hmg_tile hmg_top; do
     copy=$OUT/extra_rules_$level.toml
     if extra_rules_config signoff/$level.toml "$copy"; then
-      run_signoff extra-drc-$level "$copy" build/signoff/extra_rules_$level --only drc -j "$DRC_JOBS" &
+      run_drc extra-drc-$level "$copy" build/signoff/extra_rules_$level -j "$DRC_JOBS" &
       extra+=($!)
     else
       verdict extra-drc-$level FAIL "(no extra_rules line to turn on in signoff/$level.toml)"

@@ -31,7 +31,7 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_DIR)/config.mk \
   OPENROAD_EXE=$(PNR_EXE) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-tile-views synth-top floorplan-top place-top cts-top route-top gds-top extract-top flat-timing-top \
-  clock-report-top top-routed-picture top-reports top-picture cut-tracks check-floorplan top-tool-hooks
+  clock-report-top clock-trees top-routed-picture top-reports top-picture cut-tracks check-floorplan top-tool-hooks
 
 top-tool-hooks:
 	@test -n "$(PNR_EXE)" || { echo "top: PNR_EXE is not set, include tools/tools.mk first"; exit 1; }
@@ -158,12 +158,21 @@ FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CAP_SCALE=$(T
   $(PNR_EXE) -threads 4 -no_init -exit $(TOP_REPO)/scripts/flat_timing.tcl > $(TOP_FLAT)/$(1)_$(2).txt 2>&1;
 endef
 
+TOP_FLAT_REPORTS := $(foreach mode,$(TOP_FLAT_MODES),\
+  $(foreach corner,$(TOP_FLAT_CORNERS),$(TOP_FLAT)/$(mode)_$(corner).txt))
+
 flat-timing-top: $(TOP_BUILD)/hmg_top.spef
 	@test -f $(TILE)/final.spef || { echo "top: no tile parasitics in $(TILE)/final.spef"; exit 1; }
 	@mkdir -p $(TOP_FLAT)
 	@$(foreach mode,$(TOP_FLAT_MODES),$(foreach corner,$(TOP_FLAT_CORNERS),$(call flat_timing,$(mode),$(corner))))
-	grep -h "^RESULT" $(TOP_FLAT)/*_*.txt | tee $(TOP_FLAT)/summary.txt
-	grep -h "^CLOCK" $(TOP_FLAT)/*_*.txt > $(TOP_FLAT)/clock_report.txt
+	grep -h "^RESULT" $(TOP_FLAT_REPORTS) | tee $(TOP_FLAT)/summary.txt
+	grep -h "^CLOCK" $(TOP_FLAT_REPORTS) > $(TOP_FLAT)/clock_report.txt
 
-clock-report-top: flat-timing-top
-	grep " all \| duty " $(TOP_FLAT)/clock_report.txt
+# Judge the clock trees of the last flat timing against the specification's limits
+clock-report-top:
+	$(PYTHON) $(TOP_REPO)/scripts/clock_limits.py $(TOP_FLAT)/clock_report.txt
+
+# Tabulate the clock trees of the last flat timing for the hand-off
+clock-trees:
+	cd $(TOP_REPO) && $(PYTHON) scripts/clock_limits.py $(TOP_FLAT)/clock_report.txt \
+	  --source build/top/flat/clock_report.txt --table runs/clock_trees.rst

@@ -53,7 +53,7 @@ define save_stage
 endef
 
 .PHONY: FORCE all tile synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile \
-  abstract-tile timing-tile eco-tile ci-flow tile-pictures tile-report clean-tile
+  abstract-tile timing-tile eco-tile ci-flow tile-pictures tile-report utilization-tile clean-tile
 
 all: tile
 tile: gds-tile
@@ -211,12 +211,16 @@ tile-pictures: FORCE
 	done
 
 tile-report: $(TILE)/place.odb
-	$(PYTHON) scripts/utilization.py $(TILE)/place.def | tee $(TILE)/utilization.txt
+	$(PYTHON) scripts/utilization.py $(TILE)/place.def $(TILE_LEFS) | tee $(TILE)/utilization.txt
 	for mode in short_range long_range; do \
 	  TILE_ODB=$(abspath $(TILE)/place.odb) TILE_SDC=$(abspath constraints/hmg_tile_$$mode.sdc) \
 	    $(PNR_BATCH) scripts/tile_timing.tcl > $(TILE)/timing_$$mode.txt; \
 	  grep -A2 "^worst slack max" $(TILE)/timing_$$mode.txt; \
 	done
+
+# Utilization of the final tile against the specification's target
+utilization-tile:
+	$(PYTHON) scripts/utilization.py $(TILE)/final.def $(TILE_LEFS)
 
 # CI: the tile through global placement, held to its constraints, macros and supplies
 ci-flow: $(TILE)/global_place.odb

@@ -851,7 +851,12 @@ Tile outline
 
 The tile is sized at 53% utilization, where utilization counts cells, tap
 cells and macros over the tile core. These figures are a first estimate and
-are redone from the first placed tile.
+are redone from the first placed tile. The final tile, without its fill and
+decap cells, must come within 3 points of the target (50% to 56%). The
+outline is sized from the synthesized netlist before scan, repair, the clock
+tree and the hold buffers add their cells, and those land only within a few
+points of the allowance made for them, so the target is held to a band and
+not to a single figure.
 
 .. list-table::
    :header-rows: 1

@@ -7,11 +7,10 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from layout_files import Def, Lef, LayoutError  # noqa: E402
+from utilization import TARGET, TOLERANCE, utilization  # noqa: E402
 
 NOTCH_WIDTH = 0.35
 NOTCH_HEIGHT = 0.45
-TILE_UTILIZATION = 53.0
-TILE_UTILIZATION_TOLERANCE = 3.0
 MOUTH_REACH = 80.0
 TILE_CHAINS = 2
 TOP_CHAINS = 2
@@ -191,22 +190,10 @@ def check_utilization(checker, layout):
     if not layout.rows:
         checker.report("tile utilization", False, "no rows in the tile DEF")
         return
-    left = min(row["x"] for row in layout.rows)
-    bottom = min(row["y"] for row in layout.rows)
-    right = max(row["x"] + row["count"] * row["step"] for row in layout.rows)
-    height = layout.lef.sites[layout.rows[0]["site"]][1]
-    top = max(row["y"] for row in layout.rows) + height
-    core = (right - left) * (top - bottom)
-    used = 0.0
-    for name, component in layout.components.items():
-        macro = layout.lef.macros[component["master"]]
-        if re.match(r"sg13g2_(fill|decap)", component["master"]):
-            continue
-        used += macro["size"][0] * macro["size"][1]
-    percent = 100.0 * used / core
-    checker.report("tile utilization", abs(percent - TILE_UTILIZATION) <= TILE_UTILIZATION_TOLERANCE,
-                   f"{percent:.1f}% of a {right - left:.2f} x {top - bottom:.2f} um core, "
-                   f"target {TILE_UTILIZATION:.0f}% +/- {TILE_UTILIZATION_TOLERANCE:.0f}")
+    figures = utilization(layout)
+    checker.report("tile utilization", abs(figures["percent"] - TARGET) <= TOLERANCE,
+                   f"{figures['percent']:.1f}% of a {figures['width']:.2f} x {figures['height']:.2f} um core, "
+                   f"target {TARGET:.0f}% +/- {TOLERANCE:.0f}")
 
 
 def trace(layout, start_net, sinks_wanted):

@@ -1,70 +1,70 @@
 #!/usr/bin/env python3
-"""Tile utilization from a placed DEF."""
-
-import os
+# Tile utilization
+import argparse
 import re
 import sys
+from pathlib import Path
 
-FILL = re.compile(r"^sg13g2_(fill|decap)_")
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from layout_files import Def, Lef, LayoutError  # noqa: E402
 
+# Foxtrot-HMG specification, section Floorplan, Tile outline (percent of the core)
+TARGET = 53.0
+TOLERANCE = 3.0
 
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    name = words[1]
-                elif name and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
+FILL = re.compile(r"sg13g2_(fill|decap)_")
 
 
-def main(def_path):
-    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
-    sram = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
-    sizes = lef_sizes([os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
-                       os.path.join(sram, "RM_IHPSG13_2P_256x16_c2_bm_bist.lef")])
-
-    print(f"Reading {def_path}")
-    text = open(def_path).read()
-    dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-
-    # Core from the rows
-    rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
-    row_height = None
-    x0 = y0 = float("inf")
-    x1 = y1 = float("-inf")
-    for site, x, y, across, up, step_x, step_y in rows:
-        x, y = int(x) / dbu, int(y) / dbu
-        width = int(across) * int(step_x) / dbu
-        row_height = row_height or 3.78
-        x0, y0 = min(x0, x), min(y0, y)
-        x1, y1 = max(x1, x + width), max(y1, y + row_height)
-    core_area = (x1 - x0) * (y1 - y0)
-
-    # Cells, taps and macros, without fill
-    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    cell_area = macro_area = 0.0
-    cells = macros = 0
-    for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section, re.M):
-        if FILL.match(master):
+def utilization(layout):
+    """Cells, taps and macros without fill and decap over the core that the rows span."""
+    if not layout.rows:
+        raise LayoutError(f"{layout.path}: no rows")
+    left = min(row["x"] for row in layout.rows)
+    bottom = min(row["y"] for row in layout.rows)
+    right = max(row["x"] + row["count"] * row["step"] for row in layout.rows)
+    height = layout.lef.sites[layout.rows[0]["site"]][1]
+    top = max(row["y"] for row in layout.rows) + height
+    figures = {"width": right - left, "height": top - bottom, "cells": 0, "cell_area": 0.0, "macros": 0,
+               "macro_area": 0.0, "fill": 0}
+    for component in layout.components.values():
+        macro = layout.lef.macros[component["master"]]
+        if FILL.match(component["master"]):
+            figures["fill"] += 1
             continue
-        width, height = sizes[master]
-        if master.startswith("RM_IHPSG13"):
-            macros += 1
-            macro_area += width * height
-        else:
-            cells += 1
-            cell_area += width * height
+        kind = "macro" if macro["class"] == "BLOCK" else "cell"
+        figures[f"{kind}s"] += 1
+        figures[f"{kind}_area"] += macro["size"][0] * macro["size"][1]
+    figures["core"] = figures["width"] * figures["height"]
+    figures["percent"] = 100.0 * (figures["cell_area"] + figures["macro_area"]) / figures["core"]
+    return figures
 
-    print(f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, {core_area:.0f} um2")
-    print(f"cells {cells}, {cell_area:.0f} um2")
-    print(f"macros {macros}, {macro_area:.0f} um2")
-    print(f"utilization {100.0 * (cell_area + macro_area) / core_area:.1f} %")
+
+def main(argv=None):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("lef_files", nargs="+")
+    arguments = parser.parse_args(argv)
+
+    try:
+        lef = Lef()
+        for path in arguments.lef_files:
+            print(f"utilization: reading {path}")
+            lef.read(path)
+        print(f"utilization: reading {arguments.def_file}")
+        figures = utilization(Def(arguments.def_file, lef))
+    except LayoutError as error:
+        print(f"utilization: FAIL {error}")
+        return 1
+
+    print(f"utilization: core {figures['width']:.2f} x {figures['height']:.2f} um, {figures['core']:.0f} um2")
+    print(f"utilization: {figures['cells']} cells, {figures['cell_area']:.0f} um2")
+    print(f"utilization: {figures['macros']} macros, {figures['macro_area']:.0f} um2")
+    print(f"utilization: {figures['fill']} fill and decap cells left out")
+    passed = abs(figures["percent"] - TARGET) <= TOLERANCE
+    print(f"utilization: {'PASS' if passed else 'FAIL'} {figures['percent']:.1f}% of the core, "
+          f"target {TARGET:.0f}% +/- {TOLERANCE:.0f}")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":
-    main(sys.argv[1])
+    sys.exit(main())

@@ -916,6 +916,13 @@ blocked for cells, routing and power, and no pin sits on its edges.
 The drawing is not to scale. The top-region channel lies between the top
 region and T3 (x 1,128 to 1,168).
 
+Channels A and B, the spine and the top-region channel are plain channels
+and must each be at most 40 um wide. They are measured between the placed
+tiles: A and B between neighbours in the lower row, the spine from the lower
+row's top edge to T3, and the top-region channel from the top region's east
+edge to T3. The top region's cells are fenced west of J, on the line of T0's
+east edge, so that line is taken as its east edge.
+
 The outline follows from the tile (first estimate, w = 1,175 um,
 h = 851 um):
 

@@ -7,6 +7,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from layout_files import Def, Lef, LayoutError  # noqa: E402
 
+# Foxtrot-HMG specification, section Floorplan, Routing cuts (percent of the tracks)
 LIMIT = 60.0
 
 
@@ -71,13 +72,13 @@ def crossing_nets(layout, kind, position, span):
     return found
 
 
-def main():
+def main(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("lef_files", nargs="+")
     parser.add_argument("--layers", default="Metal2,Metal3,Metal4,Metal5,TopMetal1")
     parser.add_argument("--channel", type=float, default=40.0)
-    arguments = parser.parse_args()
+    arguments = parser.parse_args(argv)
 
     try:
         lef = Lef()
@@ -104,11 +105,14 @@ def main():
     print(f"{'cut':<20} {'span um':>18} {'tracks':>7} {'nets':>5} {'use':>7}")
     for name, span, counts, total, nets, use in rows:
         print(f"{name:<20} {span[0]:>8.2f}-{span[1]:<9.2f} {total:>7} {nets:>5} {use:>6.1f}%")
-    over = [row[0] for row in rows if row[5] > LIMIT]
+    print()
+    for name, span, counts, total, nets, use in rows:
+        print(f"cut_tracks: {'PASS' if use <= LIMIT else 'FAIL'} {name} {use:.1f}% of {total} tracks, limit {LIMIT:.0f}%")
+    over = [f"{row[0]} {row[5]:.1f}%" for row in rows if row[5] > LIMIT]
     if over:
         print(f"cut_tracks: FAIL over {LIMIT:.0f}% at {', '.join(over)}")
         return 1
-    print(f"cut_tracks: PASS, every cut under {LIMIT:.0f}%")
+    print(f"cut_tracks: PASS, every cut at most {LIMIT:.0f}%")
     return 0
 
 

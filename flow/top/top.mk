@@ -31,7 +31,8 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_DIR)/config.mk \
   OPENROAD_EXE=$(PNR_EXE) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-tile-views synth-top floorplan-top place-top cts-top route-top gds-top extract-top flat-timing-top \
-  clock-report-top clock-trees top-routed-picture top-reports top-picture cut-tracks check-floorplan top-tool-hooks
+  clock-report-top clock-trees top-routed-picture top-reports top-picture cut-tracks channels-top check-floorplan \
+  top-tool-hooks
 
 top-tool-hooks:
 	@test -n "$(PNR_EXE)" || { echo "top: PNR_EXE is not set, include tools/tools.mk first"; exit 1; }
@@ -119,6 +120,10 @@ top-picture:
 
 cut-tracks:
 	python3 $(TOP_REPO)/scripts/cut_tracks.py $(TOP_BUILD)/hmg_top_placed.def $(TOP_SYNTH_LEFS) | tee $(TOP_BUILD)/reports/cut_tracks.txt
+
+# Widths of the plain channels between the routed top's tiles
+channels-top:
+	$(PYTHON) $(TOP_REPO)/scripts/channels.py $(TOP_BUILD)/hmg_top_6_final.def $(TOP_LAYOUT_LEFS)
 
 # Hold the placed top and tile to the floorplan and scan targets
 check-floorplan:

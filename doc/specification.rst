@@ -851,7 +851,12 @@ Tile outline
 
 The tile is sized at 53% utilization, where utilization counts cells, tap
 cells and macros over the tile core. These figures are a first estimate and
-are redone from the first placed tile.
+are redone from the first placed tile. The final tile, without its fill and
+decap cells, must come within 3 points of the target (50% to 56%). The
+outline is sized from the synthesized netlist before scan, repair, the clock
+tree and the hold buffers add their cells, and those land only within a few
+points of the allowance made for them, so the target is held to a band and
+not to a single figure.
 
 .. list-table::
    :header-rows: 1
@@ -910,6 +915,13 @@ blocked for cells, routing and power, and no pin sits on its edges.
 
 The drawing is not to scale. The top-region channel lies between the top
 region and T3 (x 1,128 to 1,168).
+
+Channels A and B, the spine and the top-region channel are plain channels
+and must each be at most 40 um wide. They are measured between the placed
+tiles: A and B between neighbours in the lower row, the spine from the lower
+row's top edge to T3, and the top-region channel from the top region's east
+edge to T3. The top region's cells are fenced west of J, on the line of T0's
+east edge, so that line is taken as its east edge.
 
 The outline follows from the tile (first estimate, w = 1,175 um,
 h = 851 um):

@@ -58,7 +58,8 @@ class Lef:
             kind = re.search(r"CLASS\s+(\w+)", body)
             macro = {"size": (float(size.group(1)), float(size.group(2))),
                      "class": kind.group(1) if kind else "", "pins": {}}
-            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.S | re.M):
+            # End the name at white space, since a bus bit's ']' has no word boundary after it
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1(?=\s)", body, re.S | re.M):
                 rects = []
                 layer = None
                 direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))

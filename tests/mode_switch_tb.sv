@@ -447,6 +447,9 @@ module mode_switch_tb;
   int position = 0;
   int frame_length = 0;
   int frames_received = 0;
+  int frames_matched = 0;
+  bit frame_clean = 1'b0;
+  int failures_at_header = 0;
   hmg_frame_ref reading;
 
   function automatic void take_word(logic [31:0] word);
@@ -456,6 +459,7 @@ module mode_switch_tb;
         fail($sformatf("unexpected word %08h, no frame outstanding", word));
         return;
       end
+      failures_at_header = failures;
       frame_length = 6 + int'(word[15:7]);
       if (word !== reading.header_word())
         fail($sformatf("frame %03h header %08h, expected %08h", reading.number, word, reading.header_word()));
@@ -475,8 +479,11 @@ module mode_switch_tb;
     position++;
     if (position >= frame_length) begin
       frames_received++;
-      $display("[%0t] frame %03h received, %0d entries, %0d events", $time, reading.number, reading.entries,
-               reading.events);
+      frame_clean = failures == failures_at_header;
+      if (frame_clean)
+        frames_matched++;
+      $display("[%0t] frame %03h received, %0d entries, %0d events, %s", $time, reading.number, reading.entries,
+               reading.events, frame_clean ? "matches the model" : "DIFFERS from the model");
       position = 0;
     end
   endfunction
@@ -537,8 +544,8 @@ module mode_switch_tb;
              phase_count[KIND_SHORT], phase_count[KIND_LONG], phase_count[KIND_TO_LONG], phase_count[KIND_TO_SHORT]);
     $display("switches %0d, longest tree stop %0.2f ns, fewest tree edges in a switched gap %0d (busy time %0d)",
              switches, tree_stop_worst, gap_edges_least, MIN_GAP);
-    $display("frames sent %0d, received %0d, short phases %0d, errors %0d", frames_sent, frames_received,
-             short_phases, failures);
+    $display("frames sent %0d, received %0d, matching the model %0d, short phases %0d, errors %0d", frames_sent,
+             frames_received, frames_matched, short_phases, failures);
   endfunction
 
   // Main
@@ -614,6 +621,8 @@ module mode_switch_tb;
       fail($sformatf("%0d frames never read out, the first %03h", expected.size(), expected[0].number));
     if (frames_received != frames_sent)
       fail($sformatf("%0d frames sent, %0d read out", frames_sent, frames_received));
+    if (frames_matched != frames_sent)
+      fail($sformatf("%0d frames sent, %0d matched the model", frames_sent, frames_matched));
     if (switches == 0 || phase_count[KIND_TO_LONG] == 0 || phase_count[KIND_TO_SHORT] == 0)
       fail("no switch was seen at the clock pins");
     if (failures == 0)

@@ -256,3 +256,45 @@ handoff: $(TILE)/abstract/hmg_tile.lef $(TILE)/final.spef
 	  $(PNR_BATCH) scripts/write_netlist.tcl > $(HANDOFF)/hmg_top/netlist.log 2>&1
 	cp constraints/hmg_top_*.sdc $(HANDOFF)/hmg_top/
 	@echo "Hand-off views in $(HANDOFF)"
+
+# Stricter antenna deck at the partition edges, written from the kit's at run time
+ANTENNA := $(BUILD)/antenna
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DECK := $(ANTENNA)/antenna_strict.drc
+ANTENNA_RUN = klayout -b -r $(ANTENNA_DECK) -rd threads=4
+
+.PHONY: antenna-strict antenna-strict-tile antenna-strict-top antenna-strict-selftest
+
+# Count a diffusion as a diode only from the layer that joins it, so a driver that only a higher metal reaches protects nothing below
+$(ANTENNA_DECK): $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	@grep -q "put('has_diode', 0)" $@ && grep -q '{ "d" => diode, var =>' $@ && grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $@ \
+	  || { echo "antenna-strict: FAIL (the kit's deck no longer takes the edits)"; rm -f $@; exit 1; }
+
+antenna-strict-tile: $(ANTENNA_DECK)
+	@test -f $(TILE)/hmg_tile.gds || { echo "$@: FAIL (missing $(TILE)/hmg_tile.gds)"; exit 1; }
+	@echo "$@: running, log in $(ANTENNA)/hmg_tile.log"
+	/usr/bin/time -f "elapsed %e s" $(ANTENNA_RUN) -rd input=$(abspath $(TILE)/hmg_tile.gds) -rd topcell=hmg_tile \
+	  -rd report=$(abspath $(ANTENNA)/hmg_tile.lyrdb) > $(ANTENNA)/hmg_tile.log 2>&1
+	$(PYTHON) scripts/antenna_markers.py $(ANTENNA)/hmg_tile.lyrdb --def $(TILE)/final.def | tee $(ANTENNA)/hmg_tile_markers.txt
+
+antenna-strict-top: $(ANTENNA_DECK)
+	@test -f $(BUILD)/top/hmg_top.gds || { echo "$@: FAIL (missing $(BUILD)/top/hmg_top.gds)"; exit 1; }
+	@echo "$@: running, log in $(ANTENNA)/hmg_top.log"
+	/usr/bin/time -f "elapsed %e s" $(ANTENNA_RUN) -rd input=$(abspath $(BUILD)/top/hmg_top.gds) -rd topcell=hmg_top \
+	  -rd report=$(abspath $(ANTENNA)/hmg_top.lyrdb) > $(ANTENNA)/hmg_top.log 2>&1
+	$(PYTHON) scripts/antenna_markers.py $(ANTENNA)/hmg_top.lyrdb --def $(BUILD)/top/hmg_top_6_final.def | tee $(ANTENNA)/hmg_top_markers.txt
+
+antenna-strict: antenna-strict-tile antenna-strict-top
+
+# Expected to mark both gates of the cases, the second only because its diffusion joins on Metal2
+antenna-strict-selftest: $(ANTENNA_DECK)
+	$(PYTHON) tests/cases/antenna_late_diode.py $(ANTENNA)/selftest.gds
+	$(ANTENNA_RUN) -rd input=$(abspath $(ANTENNA)/selftest.gds) -rd topcell=antenna_cases \
+	  -rd report=$(abspath $(ANTENNA)/selftest.lyrdb) > $(ANTENNA)/selftest.log 2>&1
+	$(PYTHON) scripts/antenna_markers.py $(ANTENNA)/selftest.lyrdb | tee $(ANTENNA)/selftest_markers.txt
+	@grep -q "Ant.b_Metal1 at (0\." $(ANTENNA)/selftest_markers.txt && grep -q "Ant.b_Metal1 at (20\." $(ANTENNA)/selftest_markers.txt \
+	  || { echo "$@: FAIL (a gate of the cases was not marked)"; exit 1; }
+	@echo "$@: PASS (both gates marked, the late diode's too)"

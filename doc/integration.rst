@@ -9,6 +9,9 @@ block takes its 16 timestamp lanes on the bottom edge and has every other
 signal on the left edge. The ports are listed in the Foxtrot-HMG interface,
 and their behaviour is given there.
 
+The figures below come from top run 12 and tile run 9, the layouts that
+passed the whole sign-off. They will be replaced by those of the final run.
+
 Instantiation
 =============
 
@@ -27,7 +30,7 @@ In functional use, tie the test inputs as follows:
      - Note
    * - scan_mode
      - 0
-     - Static. See Resets and scan_mode below before you drive it.
+     - Static. See Resets and scan below before you drive it.
    * - scan_en
      - 0
      -
@@ -39,7 +42,151 @@ In functional use, tie the test inputs as follows:
      - Can be left running, the test muxes do not select it.
    * - scan_out[9:0]
      - open
-     -
+     - Held low while scan_mode is low.
+
+Outline and notch
+=================
+
+The block is an L in a bounding box of 3923.64 x 1961.82 um (7,697,475 um2).
+The upper-right corner of the box, 1373.27 x 882.81 um (0.35 of the width by
+0.45 of the height, from x = 2550.37 um and y = 1079.01 um to the corner), is
+the notch for the SPAD bias and TDC calibration block. The block leaves
+6,485,139 um2 in use.
+
+The notch is a keep-out of the block on every layer. Its final DEF carries
+blockages over the whole notch for placement and for Metal1 to TopMetal2, and
+the block places no cell, wire, power strap or pin there. No pin sits on the
+top edge, the right edge or either notch edge. The block's own TopMetal2
+straps stop at x = 2548.37 um above the notch's lower edge.
+
+Inside the block, the tiles are placed as below (lower-left corners in um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 20 35
+
+   * - Instance
+     - Origin
+     - Orientation
+     - Position
+   * - u_tile0 (T0)
+     - (20.16, 60.48)
+     - MY
+     - bottom row, west
+   * - u_tile1 (T1)
+     - (1299.36, 60.48)
+     - R0
+     - bottom row, middle
+   * - u_tile2 (T2)
+     - (2578.56, 60.48)
+     - R0
+     - bottom row, east, under the notch
+   * - u_tile3 (T3)
+     - (1299.36, 1009.26)
+     - MX
+     - over T1, west of the notch
+   * - u_fb banks 0 and 1
+     - (120.08, 1803.06), (120.08, 1583.82)
+     - R0, MX
+     - north-west, beside the readout
+
+Pins
+====
+
+Every signal pin is a 1.0 x 0.3 um rectangle on the outline. The left-edge
+pins are on Metal3 at a pitch of 6.72 um, and the bottom-edge pins on Metal2
+at a pitch of 0.96 um. The table gives the groups in order, from the top of
+the left edge down and from west to east on the bottom edge, with the pin
+centres of the final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 10 10 30
+
+   * - Group
+     - Pins, in order
+     - Side
+     - Layer
+     - Span (um)
+   * - Readout
+     - rd_clk, rd_rst_n, rd_ready, rd_valid, rd_data[0] to rd_data[31]
+       (36 pins)
+     - left
+     - Metal3
+     - y = 1921.50 to 1686.30
+   * - Scan
+     - scan_clk, scan_mode, scan_en, scan_in[0] to scan_in[9],
+       scan_out[0] to scan_out[9] (23 pins)
+     - left
+     - Metal3
+     - y = 1652.70 to 1504.86
+   * - Core clocks and control
+     - hclk_a, hclk_b, range_sel, rst_n (4 pins, pitch 13.44 um)
+     - left
+     - Metal3
+     - y = 1471.26 to 1430.94
+   * - Frame stream
+     - fs_valid, fs_data[0] to fs_data[15] (17 pins)
+     - left
+     - Metal3
+     - y = 1390.62 to 1283.10
+   * - Timestamps, channel A
+     - lanes 0, 1, 2, 3, 12, 13, 14, 15, 4, 5, 6, 7, each as ts_valid[l]
+       then ts_bin[8l] to ts_bin[8l+7] (108 pins)
+     - bottom
+     - Metal2
+     - x = 1234.08 to 1336.80
+   * - Timestamps, channel B
+     - lanes 8, 9, 10, 11, in the same form (36 pins)
+     - bottom
+     - Metal2
+     - x = 2543.04 to 2576.64
+
+The two timestamp groups sit at the mouths of the channels between the
+bottom tiles. The LEF abstract in the hand-off carries the same pins, and the
+DEF (hmg_top.def) gives every coordinate.
+
+Supply
+======
+
+The block's supply pins are its TopMetal2 straps: 27 for VDD and 27 for VSS,
+horizontal, 5 um wide and 75.6 um apart on each net, from x = 10.08 um to the
+notch edge (above y = 1079 um) or to x = 3913.44 um (below it). Connect the
+tier's grid to every strap. Under them, TopMetal2 drops to the tiles' own
+TopMetal1 straps (4 um wide, 50 um apart, upright) and to the top's grid.
+
+The specification allows 3% static IR drop per rail for the block, shared as
+1.5% inside a tile and 1.5% in the top, because the drops of the two levels
+add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 20 42
+
+   * - Level
+     - Limit
+     - Measured
+     - Run
+   * - Tile
+     - 1.5%
+     - 0.0245%
+     - tile run 7, sign-off (the layout of runs 8 and 9)
+   * - Top
+     - 1.5%
+     - 1.02% (VDD)
+     - top run 12, sign-off
+   * - Block, both levels
+     - 3%
+     - 1.04%, estimate
+     - the sum of the two
+
+The block uses about 1.04% of its 3% and leaves about 1.96%. These are
+estimates. Each figure comes from the typical-corner power on the workload,
+the top's analysis draws the tiles' current through their abstracts, and it
+feeds every TopMetal2 strap along its whole length. The drop in the tier's
+grid up to the straps is in neither figure. The block takes 122.5 mW on the
+workload at the typical corner (top run 12, each tile counted by its own
+run), so eight blocks take about 980 mW, also an estimate.
 
 Clocks
 ======
@@ -64,40 +211,162 @@ Clocks
      - 40 ns
      - Test only. Replaces the core clock and rd_clk in scan_shift.
 
-Supply each clock with a 50% duty cycle. range_sel picks the core clock and is
-asynchronous. Change it only in a frame gap and keep the switch window given
-in the Foxtrot-HMG specification, section Range switch. In short, keep
-fs_valid and every ts_valid low from 8 cycles of the old clock before the
-change until 17 cycles of the new clock after it. Keep every frame gap at
-280 cycles or more, with or without a switch. The block's busy time is 272
-cycles, and the 8 cycles between the two cover the core clock edges that a
-switch can take from the tree.
+Supply each clock with a 50% duty cycle. The block's tree adds 12 to 22 ps of
+duty-cycle distortion at the tile clock pins at the slow corner and 8 to 16 ps
+at the fast corner, so the shortest static hclk_a phase at a tile is 3.729 ns
+with an ideal source. Any distortion of your own clock comes on top.
 
-Resets and scan_mode
-====================
+Clock insertion
+---------------
+
+Use the insertion below to balance the tier's trees against the eight
+blocks. It runs from the block's clock port through the glitch-free muxes to
+the clock pins of the registers and SRAMs, taken midway between early and
+late arrival, from the flat timing of top run 12 with every tile's netlist
+and parasitics. The per-tile and per-mode figures are in clock_trees.rst in
+the hand-off results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 14 10 18 18 13 14
+
+   * - Port
+     - Mode
+     - Corner
+     - Insertion min / max (ns)
+     - Mean (ns)
+     - Skew (ns)
+     - Limit (ns)
+   * - hclk_a
+     - short_range
+     - slow
+     - 3.673 / 3.870
+     - 3.741
+     - 0.197
+     - 5.1 / 0.7
+   * - hclk_a
+     - short_range
+     - fast
+     - 1.545 / 1.645
+     - 1.585
+     - 0.100
+     - 5.1 / 0.7
+   * - hclk_b
+     - long_range
+     - slow
+     - 3.653 / 3.850
+     - 3.721
+     - 0.197
+     - 5.1 / 0.7
+   * - hclk_b
+     - long_range
+     - fast
+     - 1.538 / 1.638
+     - 1.578
+     - 0.100
+     - 5.1 / 0.7
+   * - rd_clk
+     - both functional
+     - slow
+     - 1.494 / 1.893
+     - 1.575
+     - 0.399
+     - 3.0 / 0.5
+   * - rd_clk
+     - both functional
+     - fast
+     - 0.612 / 0.746
+     - 0.636
+     - 0.134
+     - 3.0 / 0.5
+   * - scan_clk
+     - scan_shift
+     - slow
+     - 2.636 / 3.646
+     - 3.498
+     - 1.010
+     - none
+   * - scan_clk
+     - scan_shift
+     - fast
+     - 1.093 / 1.542
+     - 1.474
+     - 0.449
+     - none
+
+In scan_shift both trees run on scan_clk, and the spread is that of the two
+trees together.
+
+Range switch
+------------
+
+range_sel picks the core clock and is asynchronous. Change it only in a frame
+gap, and keep fs_valid and every ts_valid low from 8 cycles of the old clock
+before the change until 17 cycles of the new clock after it (the Foxtrot-HMG
+specification, section Range switch). Keep every frame gap at 280 cycles or
+more, with or without a switch. The block's busy time is 272 cycles, and the
+8 cycles between the two cover the core clock edges that a switch can take
+from the tree. The tree stops for at most about 45 ns during a switch.
+
+The mode-switch simulation (mode_switch.rst in the hand-off results) goes
+from short range to long range and back 34 times under 16 events per cycle,
+on the RTL and on the netlists. No phase under 3.75 ns reached a tile clock
+pin or a frame-buffer clock pin, and all 36 frames matched the model. It runs
+without delays, so the tree's duty-cycle distortion above is not in it.
+
+Resets and scan
+===============
 
 rst_n and rd_rst_n are asynchronous and active low, and a pulse of any width
-is caught. Each resets its own domain, and either one alone leaves the other
-domain running, with the outcomes given in the Foxtrot-HMG interface, section
+is caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Action
+   * - rst_n
+     - Resets the core domain, the tiles included. The core clock is stopped
+       while it is low, and rd_clk keeps running. A frame in progress or not
+       yet handed to the readout is lost, and the histograms, FIFOs, merge
+       and all three counters clear. A frame being read stops once the
+       offered word has moved, and a waiting frame is not sent.
+   * - rd_rst_n
+     - Resets the readout domain. The readout clock is stopped while it is
+       low, and the core clock keeps running. rd_valid falls at once, and the
+       frame being read and any waiting frame are lost and not counted. A
+       frame in progress is not affected until its list starts.
+
+The outcome of each case is given in the Foxtrot-HMG interface, section
 Resets. After rst_n rises, wait 296 cycles of the selected clock before the
-first FRAME_START, or 304 if range_sel changes in that time. While rst_n is
-low the core clock is stopped, and while rd_rst_n is low the readout clock is
-stopped.
+first FRAME_START, or 304 if range_sel changes in that time. Configuration
+writes are accepted from 24 cycles after rst_n rises. Both resets release
+through a two-flop synchronizer on their own clock, and no port accepts a
+transfer while the logic behind it is in reset.
 
 scan_mode changes only with the functional clocks stopped and both resets
-asserted. To enter scan shift, stop hclk_a, hclk_b and rd_clk, assert rst_n
-and rd_rst_n, set scan_mode to 1, start scan_clk and release both resets. To
-leave it, stop scan_clk, assert both resets, clear scan_mode, start the
-functional clocks and release the resets.
+asserted. In scan_shift the reset synchronizers are bypassed, so each reset
+acts at once from its port. To enter scan shift:
+
+#. Stop hclk_a, hclk_b and rd_clk.
+#. Assert rst_n and rd_rst_n.
+#. Set scan_mode to 1.
+#. Start scan_clk. The test muxes pass it after two of its edges.
+#. Release both resets, then shift with scan_en high.
+
+To leave it, stop scan_clk, assert both resets, clear scan_mode, start the
+functional clocks and release the resets. Tile t's chain c is scan chain
+2 + 2t + c. Chain 0 is the top's core chain and chain 1 its readout chain.
 
 Port budgets
 ============
 
 Port delays count from the mean clock arrival at the registers of the port,
 not from the clock pin of the block. The insertion delay of the block's tree
-(up to 5.1 ns for the core clock and 3.0 ns for rd_clk) is therefore already
-inside these figures, and you should not add it to the board or tier side.
-Hold uncertainty is 50 ps, and setup uncertainty is 3% of the period.
+is therefore already inside these figures, and you should not add it to the
+tier's side. Hold uncertainty is 50 ps, and setup uncertainty is 3% of the
+period.
 
 .. list-table::
    :header-rows: 1
@@ -128,92 +397,149 @@ Hold uncertainty is 50 ps, and setup uncertainty is 3% of the period.
      - 5.0 ns
      - 0.0 ns
      - output delay
+   * - scan_en, scan_in, functional inputs
+     - scan_clk
+     - 10.0 ns
+     - 0.4 ns
+     - input delay, scan_shift
+   * - scan_out, rd_valid, rd_data
+     - scan_clk
+     - 10.0 ns
+     - 0.0 ns
+     - output delay, scan_shift
 
 The constraints assume a sg13g2_buf_4 driving every input and a 10 fF load on
-every output. The block's constraints, one file per mode with a common part,
-are in constraints/.
+every output. In the functional modes range_sel and rst_n are bounded to
+7.5 ns and rd_rst_n to 10 ns from their ports, with no hold check.
 
-Floorplan
-=========
+Constraints and abstracts
+=========================
 
-The outline is an L in a 2:1 bounding box. The first estimate is
-3,606 x 1,803 um, and the final outline is fixed from the first placed tile
-at RTL freeze. The upper-right corner of the box, 0.35 of the width by 0.45
-of the height, is a notch for the SPAD bias and TDC calibration block. The
-block places nothing in the notch, no cells, wires or power, and no pin sits
-on the notch edges.
+There is one SDC per mode for each level. Each selects its clocks by case
+analysis on the enable latches of the glitch-free muxes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 24 76
 
-   * - Edge
-     - Pins
-   * - Left
-     - hclk_a, hclk_b, rd_clk, scan_clk, range_sel, rst_n, rd_rst_n,
-       scan_mode, scan_en, scan_in, scan_out, fs_valid, fs_data, rd_valid,
-       rd_data and rd_ready (80 pins).
-   * - Bottom
-     - ts_valid and ts_bin (144 pins), grouped at the mouths of the two
-       channels between the bottom tiles.
-   * - Top, right and notch edges
-     - None.
+   * - File
+     - Use
+   * - NAME_short_range.sdc
+     - hclk_a on the core tree, rd_clk on the readout tree, scan_mode and
+       scan_en held low.
+   * - NAME_long_range.sdc
+     - hclk_b on the core tree, otherwise as short range.
+   * - NAME_scan_shift.sdc
+     - scan_clk on both trees, scan_mode held high, tester strobes at a
+       quarter of the scan period.
 
-The block routes signals up to TopMetal1 and brings power in on TopMetal2
-straps. The 3% static IR-drop limit per rail is split as 1.5% in the tiles
-and 1.5% in the top, and the chip's own grid must stay within its share
-outside the block.
+In the repository each mode file sources a common part
+(constraints/NAME_common.sdc, clocks, uncertainty, 5% OCV, drive and load)
+and the sign-off command's procedures that set the port budgets against the
+mean clock arrival. Note that you need both beside the file to read it.
 
-Tile abstract
-=============
+To place the block, read hmg_top.lef. To time the tier, read the block's
+Liberty view of each corner (hmg_top_slow.lib, hmg_top_typ.lib,
+hmg_top_fast.lib), and use the block's netlist, the SPEF of each corner and
+the mode SDCs where you time it flat. [To be filled in at integration: the
+mode whose constraints the hmg_top Liberty views are written from.]
 
-The tile is hardened once and placed four times: T0 mirrored about the
-y axis (MY), T1 and T2 unrotated (R0) and T3 mirrored about the x axis (MX).
-Its abstract has:
+The tile's views are written from the short_range constraints, one session
+per corner, without the port drivers (which would count into every arc) and
+without case analysis, so that the scan arcs stay in the views. The top was
+laid out and signed off with these views, and flat timing with every tile's
+netlist and parasitics meets in every mode and corner (short range at the
+slow corner +0.497 ns setup, +0.053 ns hold at the fast corner in every
+mode).
 
-* the outline (first estimate 1,175 x 851 um, redone from the first placed
-  tile) and SYMMETRY X Y, so that both mirrored placements are legal,
-* every signal pin on the west edge on Metal3, the timestamp lanes at the
-  south end and the clock, reset, frame, configuration, list and scan pins at
-  the north end,
+The tile abstract (hmg_tile.lef) has:
+
+* the outline 1238.88 x 907.20 um and SYMMETRY X Y, so that both mirrored
+  placements are legal,
+* all 90 signal pins on the west edge on Metal3, at a pitch of 0.84 um: the
+  timestamp lanes from y = 51.56 to 80.96 um, and the frame, configuration,
+  clock, reset, list and scan pins from y = 795.80 to 840.32 um,
 * obstructions on Metal1 to Metal5 over the whole tile,
-* VDD and VSS pins on the TopMetal1 straps, which the top's TopMetal2 straps
-  connect to,
-* Liberty timing views for the slow and fast corners.
+* VDD and VSS pins on its TopMetal1 straps (24 and 25),
+* antenna values on every signal pin (gate area 0.18 um2 on most inputs,
+  1.93 um2 on clk, diffusion area 0.71 um2 on every output).
+
+Antennas at the partition edges
+===============================
+
+The kit's antenna deck, the router's antenna check and the sign-off all pass
+on both levels. The kit's deck counts any diffusion on a net as a diode,
+including a driver that only a higher metal joins, so a gate inside a tile
+can be charged by the top's wire before the driver is connected. A stricter
+copy of the deck, written at run time from the kit's, counts a diffusion only
+from the layer that joins it (``make antenna-strict``, with its self-test
+``make antenna-strict-selftest``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Layout
+     - Markers
+     - Run
+   * - hmg_tile GDS
+     - 0
+     - tile run 9, 219 s on 4 threads
+   * - hmg_top GDS, tiles and SRAMs merged
+     - 0
+     - top run 12, 547 s on 4 threads
+
+No net at a tile edge is marked. The top places 360 sg13g2_antennanp diodes
+before global routing, one beside each tile input and one beside each top
+gate that a tile output drives. The record is in the runs of the repository
+(antenna_partition_edges.rst).
+
+If you reuse the tile abstract in a top of your own, its antenna values let
+the router's check pass at the tile pins where the merged GDS can still fail.
+Place a diode beside each tile input and beside each gate that a tile output
+drives before global routing, and run the stricter deck on the merged GDS. A
+ratio up to 220 against the limit of 200 may stand on that deck, and anything
+above must be repaired.
 
 Hand-off views
 ==============
 
-The Makefile builds the views below from a clean checkout. The paths are
-given as folders under build/ and are to be confirmed by the flow.
+``make handoff`` gathers the views in build/handoff/.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 26 74
 
-   * - View
-     - hmg_top
-     - hmg_tile
-   * - GDS
-     - build/top/final/
-     - build/tile/final/
-   * - LEF abstract
-     - build/top/final/
-     - build/tile/abstract/
-   * - Liberty, slow and fast
-     - build/top/final/
-     - build/tile/abstract/
-   * - Netlist
-     - build/top/final/
-     - build/tile/final/
-   * - SPEF, slow and fast
-     - build/top/final/
-     - build/tile/final/
-   * - SDC, one per mode
-     - constraints/
-     - constraints/
+   * - Folder
+     - Contents
+   * - hmg_tile/
+     - hmg_tile.odb, hmg_tile.def, hmg_tile.gds, hmg_tile.v,
+       hmg_tile_slow.spef, hmg_tile_typ.spef, hmg_tile_fast.spef,
+       hmg_tile.lef, hmg_tile_slow.lib, hmg_tile_typ.lib, hmg_tile_fast.lib,
+       hmg_tile_short_range.sdc, hmg_tile_long_range.sdc,
+       hmg_tile_scan_shift.sdc
+   * - hmg_top/
+     - The same set with hmg_top in place of hmg_tile. hmg_top.gds is the
+       merged GDS, with the four tiles and the SRAMs.
+   * - results/
+     - mode_switch.rst and clock_trees.rst, copies of the run records.
+   * - MANIFEST.txt
+     - The sha256, size and path of every file.
 
-The hand-off also contains the mode-switch simulation results on RTL and
-netlist, and the insertion and skew report per mode for each tile and the
-top. The README gives the targets against the measured results and states
+The README gives the targets against the measured results and states
 whether the block is signed off.
+
+What was not run
+================
+
+* The kit's extra DRC rules are left out of both sign-off configurations.
+  They were run alone on the layouts of tile run 9 and top run 12 and pass.
+* Timing and IR drop of the block inside the tier are yours to run.
+* Dynamic IR drop and electromigration under switching were not analysed.
+* The IR-drop and power figures above are estimates at the typical corner,
+  and the top's IR drop reads the tiles through their abstracts.
+* The top's sign-off times the tiles through their Liberty views. Flat timing
+  with every tile's netlist and parasitics confirms it, but was run by the
+  project's own script, not by the sign-off command.
+* The mode-switch simulation has no delays. The tree's duty-cycle distortion
+  comes from static timing alone.

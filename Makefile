@@ -285,7 +285,8 @@ antenna-strict-top: $(ANTENNA_DECK)
 	@echo "$@: running, log in $(ANTENNA)/hmg_top.log"
 	/usr/bin/time -f "elapsed %e s" $(ANTENNA_RUN) -rd input=$(abspath $(BUILD)/top/hmg_top.gds) -rd topcell=hmg_top \
 	  -rd report=$(abspath $(ANTENNA)/hmg_top.lyrdb) > $(ANTENNA)/hmg_top.log 2>&1
-	$(PYTHON) scripts/antenna_markers.py $(ANTENNA)/hmg_top.lyrdb --def $(BUILD)/top/hmg_top_6_final.def | tee $(ANTENNA)/hmg_top_markers.txt
+	$(PYTHON) scripts/antenna_markers.py $(ANTENNA)/hmg_top.lyrdb --def $(BUILD)/top/hmg_top_6_final.def \
+	  --block-lef $(TILE)/abstract/hmg_tile.lef | tee $(ANTENNA)/hmg_top_markers.txt
 
 antenna-strict: antenna-strict-tile antenna-strict-top
 
@@ -295,6 +296,7 @@ antenna-strict-selftest: $(ANTENNA_DECK)
 	$(ANTENNA_RUN) -rd input=$(abspath $(ANTENNA)/selftest.gds) -rd topcell=antenna_cases \
 	  -rd report=$(abspath $(ANTENNA)/selftest.lyrdb) > $(ANTENNA)/selftest.log 2>&1
 	$(PYTHON) scripts/antenna_markers.py $(ANTENNA)/selftest.lyrdb | tee $(ANTENNA)/selftest_markers.txt
-	@grep -q "Ant.b_Metal1 at (0\." $(ANTENNA)/selftest_markers.txt && grep -q "Ant.b_Metal1 at (20\." $(ANTENNA)/selftest_markers.txt \
+	@grep -q "Ant.b_Metal1 in antenna_cases at (0\." $(ANTENNA)/selftest_markers.txt \
+	  && grep -q "Ant.b_Metal1 in antenna_cases at (20\." $(ANTENNA)/selftest_markers.txt \
 	  || { echo "$@: FAIL (a gate of the cases was not marked)"; exit 1; }
 	@echo "$@: PASS (both gates marked, the late diode's too)"

@@ -50,6 +50,7 @@ def read_report(path):
         fail(f"no items section in {path}")
     for item in items.findall("item"):
         rule = (item.findtext("category") or "").strip("'")
+        cell = item.findtext("cell") or ""
         box = None
         properties = {}
         for value in item.iter("value"):
@@ -69,11 +70,11 @@ def read_report(path):
             if any(name not in properties for name in names):
                 fail(f"marker of {rule} without its ratios in {path}")
             ratio = sum(properties[name] for name in names)
-        markers.append((rule, box, ratio))
+        markers.append((rule, cell, box, ratio))
     return rules, markers
 
 
-# Pins and instance outlines of a DEF, in microns
+# Pin centres of a DEF, in microns
 def read_def(path):
     text = open(path).read()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -82,16 +83,49 @@ def read_def(path):
     for block in (section.group(1).split("\n    - ") if section else []):
         name = block.split()[0] if block.split() else ""
         placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
-        if name and placed:
+        if name and placed and "+ USE POWER" not in block and "+ USE GROUND" not in block:
             pins.append((name.lstrip("- "), float(placed.group(1)) / scale, float(placed.group(2)) / scale))
-    return pins
+    return pins, text, scale
+
+
+# Pin centres of each placed block of a LEF macro, in the DEF's coordinates
+def block_pins(lef_path, text, scale):
+    lef = open(lef_path).read()
+    macro = re.search(r"^MACRO (\S+)", lef, re.M).group(1)
+    width, height = (float(value) for value in re.search(r"^\s*SIZE (\S+) BY (\S+) ;", lef, re.M).groups())
+    local = []
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", lef, re.M | re.S):
+        if "USE SIGNAL" not in body:
+            continue
+        x0, y0, x1, y1 = (float(value) for value in re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+)", body).groups())
+        local.append((name, (x0 + x1) / 2, (y0 + y1) / 2))
+    if not local:
+        fail(f"no signal pins in {lef_path}")
+
+    placed = re.findall(r"^\s+- (\S+) " + re.escape(macro) + r" \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)",
+                        text, re.M)
+    if not placed:
+        fail(f"no instance of {macro} in the DEF")
+    pins = []
+    for instance, x, y, orient in placed:
+        x, y = float(x) / scale, float(y) / scale
+        for name, px, py in local:
+            if orient in ("FN", "S"):
+                px = width - px
+            if orient in ("FS", "S"):
+                py = height - py
+            if orient not in ("N", "FN", "FS", "S"):
+                fail(f"orientation {orient} of {instance} is not handled")
+            pins.append((f"{instance}/{name}", x + px, y + py))
+    return macro, local, pins
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("--def", dest="def_path", help="list the pins within --near um of each marker")
-    parser.add_argument("--near", type=float, default=20.0)
+    parser.add_argument("--block-lef", help="list the pins of this block's instances in --def too")
+    parser.add_argument("--near", type=float, default=5.0)
     parser.add_argument("--expect", type=int, help="fail unless exactly this many markers are found")
     arguments = parser.parse_args()
 
@@ -103,17 +137,24 @@ def main():
         count = sum(1 for marker in markers if marker[0] == rule)
         if count:
             print(f"  {rule:18s} {count}")
-    ratios = [marker[2] for marker in markers if marker[2] is not None]
+    ratios = [marker[3] for marker in markers if marker[3] is not None]
     if ratios:
         print(f"Worst ratio {max(ratios):.1f}")
 
-    # Place each marker and the pins beside it
-    pins = read_def(arguments.def_path) if arguments.def_path else []
-    for rule, (x0, y0, x1, y1), ratio in markers:
-        line = f"  {rule} at ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})"
+    # Place each marker and the pins beside it, in the coordinates of the cell that holds it
+    pins = {}
+    if arguments.def_path:
+        top_pins, text, scale = read_def(arguments.def_path)
+        pins[None] = top_pins
+        if arguments.block_lef:
+            macro, local, placed = block_pins(arguments.block_lef, text, scale)
+            pins[None] += placed
+            pins[macro] = local
+    for rule, cell, (x0, y0, x1, y1), ratio in markers:
+        line = f"  {rule} in {cell} at ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})"
         if ratio is not None:
             line += f", ratio {ratio:.1f}"
-        near = [name for name, x, y in pins
+        near = [name for name, x, y in pins.get(cell, pins.get(None, []))
                 if math.hypot(max(x0 - x, 0, x - x1), max(y0 - y, 0, y - y1)) <= arguments.near]
         if near:
             line += ", pins " + " ".join(sorted(near))

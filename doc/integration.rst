@@ -50,8 +50,8 @@ Outline and notch
 The block is an L in a bounding box of 3923.64 x 1961.82 um (7,697,475 um2).
 The upper-right corner of the box, 1373.27 x 882.81 um (0.35 of the width by
 0.45 of the height, from x = 2550.37 um and y = 1079.01 um to the corner), is
-the notch for the SPAD bias and TDC calibration block. The block leaves
-6,485,139 um2 in use.
+the notch for the SPAD bias and TDC calibration block. The L itself covers
+6,485,139 um2.
 
 The notch is a keep-out of the block on every layer. Its final DEF carries
 blockages over the whole notch for placement and for Metal1 to TopMetal2, and
@@ -491,15 +491,20 @@ from the layer that joins it (``make antenna-strict``, with its self-test
 
 No net at a tile edge is marked. The top places 360 sg13g2_antennanp diodes
 before global routing, one beside each tile input and one beside each top
-gate that a tile output drives. The record is in the runs of the repository
+gate that a tile output drives. Read with the threshold lowered to 100, the
+worst ratio is 195.7 in the merged top (a net inside the tiles) and 199.9 in
+the tile alone. The record is in the runs of the repository
 (antenna_partition_edges.rst).
 
 If you reuse the tile abstract in a top of your own, its antenna values let
 the router's check pass at the tile pins where the merged GDS can still fail.
-Place a diode beside each tile input and beside each gate that a tile output
-drives before global routing, and run the stricter deck on the merged GDS. A
-ratio up to 220 against the limit of 200 may stand on that deck, and anything
-above must be repaired.
+The tile's inputs carry no diode inside the tile, and its rst_n input alone
+already reaches 199.9 there (the pin's ANTENNAMAXAREACAR in the abstract), so
+any wire of yours before a diode takes it over the limit. Place a diode beside
+each tile input and beside each gate that a tile output drives before global
+routing, and run the stricter deck on the merged GDS. A ratio up to 220
+against the limit of 200 may stand on that deck, and anything above must be
+repaired.
 
 Hand-off views
 ==============

@@ -7,8 +7,8 @@ the router's check and the sign-off all pass. The stricter copy of the deck coun
 layer that joins it, and so takes such a driver as no diode. ``make antenna-strict`` writes it from the kit's
 deck at run time into ``build/antenna/`` (a sed on three lines, checked after the edit), runs it on the tile
 GDS and on the merged top GDS with 4 threads, and counts the markers per rule with
-``scripts/antenna_markers.py``. The limit is the kit's Ant.b ratio of 200. The runs were made at commit
-ae92c5c on the layouts of tile run 9 and top run 12.
+``scripts/antenna_markers.py``. The limit is the kit's Ant.b ratio of 200. The deck ran at commit ae92c5c on
+the layouts of tile run 9 and top run 12, and the reports were read again with the script of commit 40b24b7.
 
 The self-test (``make antenna-strict-selftest``) draws two gates of 0.4 um2 under 200 um2 of Metal1 (ratio
 500). The second has a 1 um2 diffusion that only Metal2 joins, which the kit's deck takes as a diode. The

@@ -7,6 +7,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 OPENROAD ?= openroad
+STA ?= sta
 PYTHON ?= python3
 export FLOW_HOME PDK_ROOT
 
@@ -240,19 +241,4 @@ ci:
 	@bash scripts/ci.sh
 
 # Hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: $(TILE)/abstract/hmg_tile.lef $(TILE)/final.spef
-	$(MAKE) --no-print-directory gds-top extract-top
-	@mkdir -p $(HANDOFF)/hmg_tile $(HANDOFF)/hmg_top
-	cp $(TILE)/abstract/hmg_tile.lef $(TILE)/abstract/hmg_tile_*.lib $(TILE)/hmg_tile.gds $(TILE)/final.spef $(HANDOFF)/hmg_tile/
-	LAYOUT_ODB=$(abspath $(TILE)/final.odb) LAYOUT_NETLIST=$(abspath $(HANDOFF)/hmg_tile/hmg_tile.v) \
-	  $(PNR_BATCH) scripts/write_netlist.tcl > $(HANDOFF)/hmg_tile/netlist.log 2>&1
-	cp constraints/hmg_tile_*.sdc $(HANDOFF)/hmg_tile/
-	cp $(BUILD)/top/hmg_top.gds $(BUILD)/top/hmg_top.spef $(HANDOFF)/hmg_top/
-	LAYOUT_ODB=$(abspath $(BUILD)/top/results/ihp-sg13g2/hmg_top/base/6_final.odb) \
-	  LAYOUT_NETLIST=$(abspath $(HANDOFF)/hmg_top/hmg_top.v) \
-	  $(PNR_BATCH) scripts/write_netlist.tcl > $(HANDOFF)/hmg_top/netlist.log 2>&1
-	cp constraints/hmg_top_*.sdc $(HANDOFF)/hmg_top/
-	@echo "Hand-off views in $(HANDOFF)"
+include flow/handoff.mk

@@ -1,0 +1,258 @@
+# Hand-off views of both levels
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_LOG := $(HANDOFF_WORK)/logs
+HANDOFF_RECORDS ?= runs
+HANDOFF_JOBS ?= 4
+HANDOFF_LEVELS := hmg_tile hmg_top
+HANDOFF_MODES := short_range long_range scan_shift
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_RESULTS := mode_switch.rst clock_trees.rst
+
+# Built layouts, which the hand-off reads and never rebuilds: database, DEF, GDS, nominal parasitics
+HANDOFF_TOP_BUILD := $(BUILD)/top
+HANDOFF_LAYOUT_hmg_tile := $(TILE)/final.odb $(TILE)/final.def $(TILE)/hmg_tile.gds $(TILE)/final.spef
+HANDOFF_LAYOUT_hmg_top := $(HANDOFF_TOP_BUILD)/results/ihp-sg13g2/hmg_top/base/6_final.odb \
+  $(HANDOFF_TOP_BUILD)/hmg_top_6_final.def $(HANDOFF_TOP_BUILD)/hmg_top.gds $(HANDOFF_TOP_BUILD)/hmg_top.spef
+HANDOFF_TILE_VIEWS := hmg_tile.lef $(foreach corner,$(HANDOFF_CORNERS),hmg_tile_$(corner).lib)
+HANDOFF_BUILT_hmg_tile := $(HANDOFF_LAYOUT_hmg_tile) $(addprefix $(TILE)/abstract/,$(HANDOFF_TILE_VIEWS))
+HANDOFF_BUILT_hmg_top := $(HANDOFF_LAYOUT_hmg_top) $(addprefix $(HANDOFF_TOP_BUILD)/tile_views/,$(HANDOFF_TILE_VIEWS))
+HANDOFF_BUILD_hmg_tile := make gds-tile abstract-tile
+HANDOFF_BUILD_hmg_top := make gds-top extract-top
+
+# Views of the slow corner for the constraint sessions
+HANDOFF_FB_SRAM := $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+HANDOFF_SLOW_LIBS_hmg_tile := $(TILE_LIBS_slow)
+HANDOFF_SLOW_LIBS_hmg_top := $(word 1,$(TILE_LIBS_slow)) $(HANDOFF)/hmg_tile/hmg_tile_slow.lib \
+  $(HANDOFF_FB_SRAM)_slow_1p08V_125C.lib
+
+# Views of each corner for the top's timing model
+HANDOFF_TOP_LIBS_slow := $(word 1,$(TILE_LIBS_slow)) $(HANDOFF_FB_SRAM)_slow_1p08V_125C.lib
+HANDOFF_TOP_LIBS_typ := $(word 1,$(TILE_LIBS_typ)) $(HANDOFF_FB_SRAM)_typ_1p20V_25C.lib
+HANDOFF_TOP_LIBS_fast := $(word 1,$(TILE_LIBS_fast)) $(HANDOFF_FB_SRAM)_fast_1p32V_m55C.lib
+
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level), \
+    .odb .def .gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib) \
+    $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))) \
+  $(addprefix $(HANDOFF)/results/,$(HANDOFF_RESULTS))
+
+.PHONY: handoff handoff-inputs handoff-selftest
+
+handoff: handoff-inputs
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF)/MANIFEST.txt
+	@echo "Hand-off in $(HANDOFF): $$(wc -l < $(HANDOFF)/MANIFEST.txt) files, listed in MANIFEST.txt"
+
+# Check the records and built layouts first, so that a missing one stops the hand-off before any session
+handoff-inputs:
+	@for name in $(HANDOFF_RESULTS); do \
+	  test -f $(HANDOFF_RECORDS)/$$name || { \
+	    echo "handoff: missing $(HANDOFF_RECORDS)/$$name, a result that the hand-off must carry"; exit 1; }; \
+	done
+	@$(foreach level,$(HANDOFF_LEVELS),for file in $(HANDOFF_BUILT_$(level)); do \
+	  test -f $$file || { echo "handoff: missing $$file, build $(level) first ($(HANDOFF_BUILD_$(level)))"; exit 1; }; \
+	done;)
+	@for name in $(HANDOFF_TILE_VIEWS); do \
+	  cmp -s $(TILE)/abstract/$$name $(HANDOFF_TOP_BUILD)/tile_views/$$name || { \
+	    echo "handoff: $(TILE)/abstract/$$name is not the view that the top was laid out with; rebuild the top"; \
+	    exit 1; }; \
+	done
+	@echo "Hand-off inputs: both records and both built levels present"
+
+# Rewrite a level's stamp only when its built files change
+$(HANDOFF_WORK)/%.sha: FORCE
+	$(call stamp,$(HANDOFF_BUILT_$*))
+
+# Copy each level's layout and write its netlist, antenna diodes included
+define handoff_level
+$(HANDOFF)/$(1)/$(1).odb: $(HANDOFF_WORK)/$(1).sha
+	@mkdir -p $$(@D)
+	cp $(word 1,$(HANDOFF_LAYOUT_$(1))) $$@
+
+$(HANDOFF)/$(1)/$(1).def: $(HANDOFF_WORK)/$(1).sha
+	@mkdir -p $$(@D)
+	cp $(word 2,$(HANDOFF_LAYOUT_$(1))) $$@
+
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1).sha
+	@mkdir -p $$(@D)
+	cp $(word 3,$(HANDOFF_LAYOUT_$(1))) $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_WORK)/$(1).sha scripts/write_netlist.tcl
+	@mkdir -p $$(@D) $(HANDOFF_LOG)
+	LAYOUT_ODB=$(abspath $(word 1,$(HANDOFF_LAYOUT_$(1)))) LAYOUT_NETLIST=$$(abspath $$@) LAYOUT_KEEP_DIODES=1 \
+	  $(PNR_BATCH) scripts/write_netlist.tcl > $(HANDOFF_LOG)/$(1)_netlist.log 2>&1
+
+# Scale the nominal extraction to each corner's capacitance
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_WORK)/$(1).sha
+	@mkdir -p $$(@D)
+	@test -n "$$(CAP_SCALE_$$*)" || { echo "handoff: no capacitance scale for corner $$*"; exit 1; }
+	@grep -q '^\*C_UNIT 1 PF' $(word 4,$(HANDOFF_LAYOUT_$(1))) || { \
+	  echo "handoff: $(word 4,$(HANDOFF_LAYOUT_$(1))) has no *C_UNIT 1 PF line to scale"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT $$(CAP_SCALE_$$*) PF/' $(word 4,$(HANDOFF_LAYOUT_$(1))) > $$@
+
+# Write each mode's constraints alone, then time the source and the written file apart on the final netlist
+# at the slow corner, and keep the file only when both give the same slack and reports
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF_SLOW_LIBS_$(1)) \
+    constraints/$(1)_%.sdc constraints/$(1)_common.sdc scripts/load_netlist.tcl scripts/write_mode_sdc.tcl \
+    scripts/mode_timing.tcl scripts/check_mode_sdc.py
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/sdc
+	@echo "Writing $$(@F)"
+	$$(call handoff_netlist,$(1)) MODE_SDC=constraints/$(1)_$$*.sdc MODE_SDC_OUT=$(HANDOFF_WORK)/sdc/$(1)_$$*.sdc \
+	  MODE_TITLE="$(1) constraints, $$(subst _, ,$$*)" \
+	  $(STA) -no_init -exit -threads 1 scripts/write_mode_sdc.tcl > $(HANDOFF_WORK)/sdc/$(1)_$$*_write.log 2>&1
+	$$(call handoff_netlist,$(1)) MODE_SDC=constraints/$(1)_$$*.sdc \
+	  $(STA) -no_init -exit -threads 1 scripts/mode_timing.tcl > $(HANDOFF_WORK)/sdc/$(1)_$$*_source.log 2>&1
+	$$(call handoff_netlist,$(1)) MODE_SDC=$(HANDOFF_WORK)/sdc/$(1)_$$*.sdc \
+	  $(STA) -no_init -exit -threads 1 scripts/mode_timing.tcl > $(HANDOFF_WORK)/sdc/$(1)_$$*_delivered.log 2>&1
+	$(PYTHON) scripts/check_mode_sdc.py --sdc $(HANDOFF_WORK)/sdc/$(1)_$$*.sdc \
+	  --source-log $(HANDOFF_WORK)/sdc/$(1)_$$*_source.log --delivered-log $(HANDOFF_WORK)/sdc/$(1)_$$*_delivered.log \
+	  > $(HANDOFF_WORK)/sdc/$(1)_$$*_check.txt || { cat $(HANDOFF_WORK)/sdc/$(1)_$$*_check.txt; exit 1; }
+	@grep "WNS\|^SDC check" $(HANDOFF_WORK)/sdc/$(1)_$$*_check.txt
+	cp $(HANDOFF_WORK)/sdc/$(1)_$$*.sdc $$@
+endef
+
+# Final netlist, slow views and slow parasitics of one level, for a timing session
+handoff_netlist = NETLIST_LIBS="$(HANDOFF_SLOW_LIBS_$(1))" NETLIST_VERILOG=$(HANDOFF)/$(1)/$(1).v NETLIST_TOP=$(1) \
+  NETLIST_SPEF=$(HANDOFF)/$(1)/$(1)_slow.spef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# Take the tile's abstract from the per-corner sessions that the top was laid out with
+$(HANDOFF)/hmg_tile/hmg_tile.lef: $(HANDOFF_WORK)/hmg_tile.sha
+	@mkdir -p $(@D)
+	cp $(TILE)/abstract/$(@F) $@
+
+$(HANDOFF)/hmg_tile/hmg_tile_%.lib: $(HANDOFF_WORK)/hmg_tile.sha
+	@mkdir -p $(@D)
+	cp $(TILE)/abstract/$(@F) $@
+
+# Abstract of the top, held to the L outline before it is handed over
+# Allow mirrored placements, as the tile's abstract does.
+HANDOFF_NOTCH_WIDTH := $(shell sed -n 's/^export TOP_NOTCH_WIDTH = //p' flow/top/config.mk)
+HANDOFF_NOTCH_HEIGHT := $(shell sed -n 's/^export TOP_NOTCH_HEIGHT = //p' flow/top/config.mk)
+HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+HANDOFF_LEF_CHECK = $(PYTHON) scripts/check_block_lef.py --def $(HANDOFF)/hmg_top/hmg_top.def \
+  --tech-lef $(HANDOFF_TECH_LEF) --macro hmg_top --sides left,bottom \
+  --notch-width $(HANDOFF_NOTCH_WIDTH) --notch-height $(HANDOFF_NOTCH_HEIGHT)
+
+$(HANDOFF)/hmg_top/hmg_top.lef: $(HANDOFF_WORK)/hmg_top.sha $(HANDOFF)/hmg_top/hmg_top.def scripts/write_block_lef.tcl \
+    scripts/check_block_lef.py
+	@mkdir -p $(@D) $(HANDOFF_LOG)
+	LAYOUT_ODB=$(abspath $(word 1,$(HANDOFF_LAYOUT_hmg_top))) LAYOUT_LEF=$(abspath $(HANDOFF_WORK)/hmg_top_abstract.lef) \
+	  $(PNR_BATCH) scripts/write_block_lef.tcl > $(HANDOFF_LOG)/hmg_top_lef.log 2>&1
+	sed "/^  SIZE /a\    SYMMETRY X Y ;" $(HANDOFF_WORK)/hmg_top_abstract.lef > $(HANDOFF_WORK)/hmg_top.lef
+	$(HANDOFF_LEF_CHECK) --lef $(HANDOFF_WORK)/hmg_top.lef | tee $(HANDOFF_WORK)/hmg_top_lef_check.txt
+	cp $(HANDOFF_WORK)/hmg_top.lef $@
+
+# Timing model of the top at one corner, in a session of its own
+# The model is written from the short-range constraints. The top's clocks meet at glitch-free muxes, and only a
+# mode's case analysis on the mux enables leaves one clock on each tree. Short range gives the arcs of the fastest
+# functional clock, hclk_a, and those of rd_clk. The view leaves out the arcs against hclk_b (long range) and
+# scan_clk (shift), and the paths through scan_en and scan_mode, which the mode holds low. The model also drops
+# exceptions with -to, here the bounds and hold waivers between hclk_a and rd_clk, so an arc that crosses between
+# them can come out tighter than the block's own timing.
+HANDOFF_VIEW_MODE := short_range
+
+$(HANDOFF_WORK)/view/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+$(HANDOFF)/hmg_top/hmg_top_%.lib: $(HANDOFF_WORK)/hmg_top.sha $(HANDOFF)/hmg_top/hmg_top_%.spef \
+    $(HANDOFF)/hmg_tile/hmg_tile_%.lib $(HANDOFF_WORK)/view/hmg_top_common.sdc \
+    $(HANDOFF_WORK)/view/hmg_top_$(HANDOFF_VIEW_MODE).sdc scripts/write_block_view.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOG)
+	VIEW_LIBS="$(HANDOFF_TOP_LIBS_$*) $(abspath $(HANDOFF)/hmg_tile/hmg_tile_$*.lib)" \
+	  VIEW_ODB=$(abspath $(word 1,$(HANDOFF_LAYOUT_hmg_top))) VIEW_SPEF=$(abspath $(HANDOFF)/hmg_top/hmg_top_$*.spef) \
+	  VIEW_SDC=$(abspath $(HANDOFF_WORK)/view/hmg_top_$(HANDOFF_VIEW_MODE).sdc) VIEW_LIB=$(abspath $@) \
+	  $(PNR_BATCH) scripts/write_block_view.tcl > $(HANDOFF_LOG)/hmg_top_view_$*.log 2>&1
+
+# Check that every level's views fall in delay from the slow to the fast corner
+$(HANDOFF_WORK)/views.txt: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(HANDOFF)/$(level)/$(level)_$(corner).lib)) scripts/check_block_views.py
+	$(foreach level,$(HANDOFF_LEVELS),$(PYTHON) scripts/check_block_views.py --cell $(level) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib) | tee -a $@.new;)
+	mv $@.new $@
+
+# Check that each GDS carries its macros' geometry, merged under one top cell
+$(HANDOFF_WORK)/gds.txt: $(HANDOFF)/hmg_tile/hmg_tile.gds $(HANDOFF)/hmg_top/hmg_top.gds scripts/check_gds_cells.py
+	$(PYTHON) scripts/check_gds_cells.py --gds $(HANDOFF)/hmg_tile/hmg_tile.gds --top hmg_tile \
+	  --placed $(SRAM)=4 | tee $@.new
+	$(PYTHON) scripts/check_gds_cells.py --gds $(HANDOFF)/hmg_top/hmg_top.gds --top hmg_top \
+	  --placed hmg_tile=4 $(notdir $(HANDOFF_FB_SRAM))=2 | tee -a $@.new
+	mv $@.new $@
+
+# Copy the added results as they stand now
+$(HANDOFF)/results/%.rst: FORCE
+	@test -f $(HANDOFF_RECORDS)/$*.rst || { echo "handoff: missing $(HANDOFF_RECORDS)/$*.rst"; exit 1; }
+	@mkdir -p $(@D)
+	@cmp -s $(HANDOFF_RECORDS)/$*.rst $@ || cp $(HANDOFF_RECORDS)/$*.rst $@
+
+# List every file last, after removing any that the hand-off no longer makes
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_WORK)/views.txt $(HANDOFF_WORK)/gds.txt FORCE
+	@cd $(HANDOFF) && for path in $$(find . -type f ! -name MANIFEST.txt -printf '%P\n'); do \
+	  case " $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) " in *" $$path "*) ;; \
+	    *) echo "Removing $$path, which the hand-off no longer makes"; rm -f "$$path";; esac; \
+	done
+	@find $(HANDOFF) -type d -empty -delete
+	cd $(HANDOFF) && for path in $(sort $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES))); do \
+	  echo "$$(sha256sum $$path | cut -d' ' -f1) $$(stat -c %s $$path) $$path"; \
+	done > MANIFEST.txt.new
+	mv $(HANDOFF)/MANIFEST.txt.new $@
+
+# Show that the abstract and constraint checks reject damaged copies
+HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
+
+# Run a check that must fail, and with the given reason: name, reason, command
+define expect_reject
+	@if $(3) > $(HANDOFF_SELFTEST)/$(1).txt 2>&1; then \
+	  echo "Self-test $(1): FAIL (the check passed a damaged copy)"; exit 1; fi
+	@grep -q "$(2)" $(HANDOFF_SELFTEST)/$(1).txt || { \
+	  echo "Self-test $(1): FAIL (rejected for another reason)"; cat $(HANDOFF_SELFTEST)/$(1).txt; exit 1; }
+	@echo "Self-test $(1): rejected as expected ($$(grep -m1 '^FAIL' $(HANDOFF_SELFTEST)/$(1).txt))"
+endef
+
+HANDOFF_SELFTEST_SDC := $(HANDOFF)/hmg_tile/hmg_tile_short_range.sdc
+
+handoff-selftest: $(HANDOFF)/MANIFEST.txt
+	@mkdir -p $(HANDOFF_SELFTEST)
+	@echo "Self-test: checks on damaged copies of the hand-off"
+
+	# Move fs_valid onto the notch's west edge
+	notch_left=$$(sed -n 's/^Outline: .* notch \([0-9.]*\) .*/\1/p' $(HANDOFF_WORK)/hmg_top_lef_check.txt); \
+	  test -n "$$notch_left"; \
+	  sed "/^  PIN fs_valid/,/^  END fs_valid/s/^\( *\)RECT .*/\1RECT  $$notch_left 1500 $$(awk "BEGIN { print $$notch_left + 1 }") 1500.3 ;/" \
+	    $(HANDOFF)/hmg_top/hmg_top.lef > $(HANDOFF_SELFTEST)/pin_on_notch.lef
+	$(call expect_reject,pin_on_notch,pin fs_valid lies on a notch edge,$(HANDOFF_LEF_CHECK) --lef $(HANDOFF_SELFTEST)/pin_on_notch.lef)
+
+	# Drop the Metal3 obstruction
+	awk '/^  OBS/ { obs = 1 } obs && /LAYER Metal3 ;/ { skip = 1; next } skip && /RECT/ { next } { skip = 0; print }' \
+	  $(HANDOFF)/hmg_top/hmg_top.lef > $(HANDOFF_SELFTEST)/no_metal3_obs.lef
+	$(call expect_reject,no_metal3_obs,notch not covered by obstructions on Metal3,$(HANDOFF_LEF_CHECK) --lef $(HANDOFF_SELFTEST)/no_metal3_obs.lef)
+
+	# Name a timestamp port that does not exist
+	sed '0,/ts_valid\[0\]/s//ts_valid[7]/' $(HANDOFF_SELFTEST_SDC) > $(HANDOFF_SELFTEST)/unknown_port.sdc
+	$(call handoff_netlist,hmg_tile) MODE_SDC=$(HANDOFF_SELFTEST)/unknown_port.sdc \
+	  $(STA) -no_init -exit -threads 1 scripts/mode_timing.tcl > $(HANDOFF_SELFTEST)/unknown_port.log 2>&1
+	$(call expect_reject,unknown_port,reading the delivered constraints,$(PYTHON) scripts/check_mode_sdc.py \
+	  --sdc $(HANDOFF_SELFTEST)/unknown_port.sdc --source-log $(HANDOFF_WORK)/sdc/hmg_tile_short_range_source.log \
+	  --delivered-log $(HANDOFF_SELFTEST)/unknown_port.log)
+
+	# Tighten the clock by 0.1 ns
+	sed 's/^create_clock -name clk -period 7.5 /create_clock -name clk -period 7.4 /' $(HANDOFF_SELFTEST_SDC) \
+	  > $(HANDOFF_SELFTEST)/tight_clock.sdc
+	$(call handoff_netlist,hmg_tile) MODE_SDC=$(HANDOFF_SELFTEST)/tight_clock.sdc \
+	  $(STA) -no_init -exit -threads 1 scripts/mode_timing.tcl > $(HANDOFF_SELFTEST)/tight_clock.log 2>&1
+	$(call expect_reject,tight_clock,setup WNS differs,$(PYTHON) scripts/check_mode_sdc.py \
+	  --sdc $(HANDOFF_SELFTEST)/tight_clock.sdc --source-log $(HANDOFF_WORK)/sdc/hmg_tile_short_range_source.log \
+	  --delivered-log $(HANDOFF_SELFTEST)/tight_clock.log)
+
+	# Drop the reason above the scan_en case analysis
+	sed '/^# Hold scan_en low/d' $(HANDOFF_SELFTEST_SDC) > $(HANDOFF_SELFTEST)/no_reason.sdc
+	$(call expect_reject,no_reason,without a comment above its group,$(PYTHON) scripts/check_mode_sdc.py \
+	  --sdc $(HANDOFF_SELFTEST)/no_reason.sdc --source-log $(HANDOFF_WORK)/sdc/hmg_tile_short_range_source.log \
+	  --delivered-log $(HANDOFF_WORK)/sdc/hmg_tile_short_range_delivered.log)
+
+	# Give the typical view in place of the fast one
+	$(call expect_reject,mixed_views,does not fall from slow,$(PYTHON) scripts/check_block_views.py --cell hmg_top \
+	  $(HANDOFF)/hmg_top/hmg_top_slow.lib $(HANDOFF)/hmg_top/hmg_top_typ.lib $(HANDOFF)/hmg_top/hmg_top_typ.lib)
+	@echo "Self-test: every damaged copy rejected"

@@ -179,41 +179,96 @@ Its abstract has:
 * obstructions on Metal1 to Metal5 over the whole tile,
 * VDD and VSS pins on the TopMetal1 straps, which the top's TopMetal2 straps
   connect to,
-* Liberty timing views for the slow and fast corners.
+* Liberty timing views for the slow, typical and fast corners.
 
 Hand-off views
 ==============
 
-The Makefile builds the views below from a clean checkout. The paths are
-given as folders under build/ and are to be confirmed by the flow.
+``make handoff`` gathers everything that you need to place the block in
+``build/handoff/``, one folder a level, from the layouts that ``make signoff``
+built. It never runs the layout flow. It stops with a message when a built
+file is missing, when the tile views in ``build/tile/abstract/`` are not the
+ones that the top was laid out with, or when either added result
+(``runs/mode_switch.rst``, ``runs/clock_trees.rst``) is missing. On the build
+machine it takes about 40 s, and under a second when nothing has changed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 32 68
 
-   * - View
-     - hmg_top
-     - hmg_tile
-   * - GDS
-     - build/top/final/
-     - build/tile/final/
-   * - LEF abstract
-     - build/top/final/
-     - build/tile/abstract/
-   * - Liberty, slow and fast
-     - build/top/final/
-     - build/tile/abstract/
-   * - Netlist
-     - build/top/final/
-     - build/tile/final/
-   * - SPEF, slow and fast
-     - build/top/final/
-     - build/tile/final/
-   * - SDC, one per mode
-     - constraints/
-     - constraints/
+   * - File (LEVEL is hmg_tile or hmg_top)
+     - Contents
+   * - LEVEL.odb
+     - Final database, in the place-and-route tool's own format, which
+       OpenROAD cannot read. Use the DEF elsewhere.
+   * - LEVEL.def, LEVEL.gds
+     - Final layout. hmg_top.gds is merged with the four tiles and the two
+       frame-buffer SRAMs.
+   * - LEVEL.v
+     - Netlist of the final database, antenna diodes included. Fill, decap
+       and tap cells are left out.
+   * - LEVEL_slow.spef, LEVEL_typ.spef, LEVEL_fast.spef
+     - Nominal extraction with the capacitance unit scaled by 1.12, 1.0 and
+       0.88.
+   * - LEVEL.lef
+     - Abstract. The top's has its signal pins on the west and south edges,
+       obstructions over the whole box (notch included) on Metal1 to TopMetal2,
+       VDD and VSS on its TopMetal2 straps, and SYMMETRY X Y.
+   * - LEVEL_slow.lib, LEVEL_typ.lib, LEVEL_fast.lib
+     - Timing models, each written in a session with its corner alone and
+       without the port drivers. The tile's are the views that the top was
+       laid out with.
+   * - LEVEL_short_range.sdc, LEVEL_long_range.sdc, LEVEL_scan_shift.sdc
+     - Constraints of each mode, standalone.
+   * - results/mode_switch.rst, results/clock_trees.rst
+     - The mode-switch simulation and the insertion and skew report.
+   * - MANIFEST.txt
+     - SHA-256, size in bytes and path of every other file.
 
-The hand-off also contains the mode-switch simulation results on RTL and
-netlist, and the insertion and skew report per mode for each tile and the
-top. The README gives the targets against the measured results and states
-whether the block is signed off.
+The top's timing models are written from the short-range constraints, since
+only a mode's case analysis on the clock-mux enables leaves one clock on each
+tree. They carry the arcs against hclk_a and rd_clk. The arcs against hclk_b
+and scan_clk, and those through scan_en and scan_mode, are not in them. The
+model also drops the exceptions between hclk_a and rd_clk, so an arc that
+crosses between those clocks can be tighter than the block's own timing. Use
+the SDC and SPEF with the netlist where you need long range or shift.
+
+Each SDC is the source constraints of its mode with the common file inlined.
+Every port delay names its clock and a reference pin, the register clock pin
+nearest the mean clock arrival at the slow corner. The clocks are
+propagated, and every exception keeps the reason that stood above it. The
+functional modes hold scan_en and scan_mode at 0 by case analysis, and scan
+shift holds scan_mode at 1.
+
+Checks
+------
+
+``make handoff`` checks every view before it lists it in the manifest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Passes when
+   * - Constraints (scripts/check_mode_sdc.py)
+     - The SDC, read alone into OpenSTA on the netlist with the slow views
+       and parasitics, matches nothing that is missing and gives the same
+       setup and hold slack and the same worst endpoints as the source SDC.
+       It sources no file and calls no helper.
+   * - Top abstract (scripts/check_block_lef.py)
+     - Every signal pin lies on the west or south edge and none on a notch
+       edge, no supply shape enters the notch, and obstructions cover the
+       notch on every routing layer. The notch is read from the DEF.
+   * - Timing models (scripts/check_block_views.py)
+     - Clock-to-output falls from slow to typical to fast at both levels,
+       with the same arcs at every corner.
+   * - GDS (scripts/check_gds_cells.py)
+     - Each level has one top cell, and the tiles and SRAMs are placed with
+       their geometry.
+
+``make handoff-selftest`` runs the first three checks on damaged copies (a
+pin moved onto the notch edge, the Metal3 obstruction removed, an unknown
+port, a faster clock, a reason removed, a view given twice) and passes only
+when each is rejected for its own fault. The GDS check is covered by the
+Python tests.

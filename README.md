@@ -80,8 +80,10 @@ its constraint, macro and supply checks, the equivalence proof and its self-test
 top through global placement and the floorplan check. It ends with a line `N passed, N failed`.
 
 `make gds-tile abstract-tile` and then `make gds-top` build both levels from a clean checkout into `build/`, which is
-never committed. `make handoff` gathers the hand-off views of both levels (GDS, the tile's LEF and Liberty per corner,
-netlists, SPEF and the constraints of each mode) in `build/handoff/`. `make timing-tile`, `make flat-timing-top` and `make clock-report-top` give the routed timing and clock
+never committed. `make handoff` gathers, in about 40 s and without running the layout flow, what chip integration needs
+for each level in `build/handoff/`: database, DEF, GDS, netlist, LEF, and Liberty and SPEF for each corner, standalone
+constraints of each mode, the two added results and a manifest (see the integration notes, Hand-off views).
+`make timing-tile`, `make flat-timing-top` and `make clock-report-top` give the routed timing and clock
 figures above. The scan, four-state and mode-switch simulations run with `make scan-tile`, `make four-state`,
 `make powerup-scan` and `make mode-switch`.
 

@@ -465,77 +465,10 @@ The tile abstract (hmg_tile.lef) has:
   1.93 um2 on clk, diffusion area 0.71 um2 on every output).
 
 Antennas at the partition edges
-===============================
-
-The kit's antenna deck, the router's antenna check and the sign-off all pass
-on both levels. The kit's deck counts any diffusion on a net as a diode,
-including a driver that only a higher metal joins, so a gate inside a tile
-can be charged by the top's wire before the driver is connected. A stricter
-copy of the deck, written at run time from the kit's, counts a diffusion only
-from the layer that joins it (``make antenna-strict``, with its self-test
-``make antenna-strict-selftest``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Layout
-     - Markers
-     - Run
-   * - hmg_tile GDS
-     - 0
-     - tile run 9, 219 s on 4 threads
-   * - hmg_top GDS, tiles and SRAMs merged
-     - 0
-     - top run 12, 547 s on 4 threads
-
-No net at a tile edge is marked. The top places 360 sg13g2_antennanp diodes
-before global routing, one beside each tile input and one beside each top
-gate that a tile output drives. Read with the threshold lowered to 100, the
-worst ratio is 195.7 in the merged top (a net inside the tiles) and 199.9 in
-the tile alone. The record is in the runs of the repository
-(antenna_partition_edges.rst).
-
-If you reuse the tile abstract in a top of your own, its antenna values let
-the router's check pass at the tile pins where the merged GDS can still fail.
-The tile's inputs carry no diode inside the tile, and its rst_n input alone
-already reaches 199.9 there (the pin's ANTENNAMAXAREACAR in the abstract), so
-any wire of yours before a diode takes it over the limit. Place a diode beside
-each tile input and beside each gate that a tile output drives before global
-routing, and run the stricter deck on the merged GDS. A ratio up to 220
-against the limit of 200 may stand on that deck, and anything above must be
-repaired.
-
+========================
 Hand-off views
 ==============
 
-``make handoff`` gathers the views in build/handoff/.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
-
-   * - Folder
-     - Contents
-   * - hmg_tile/
-     - hmg_tile.odb, hmg_tile.def, hmg_tile.gds, hmg_tile.v,
-       hmg_tile_slow.spef, hmg_tile_typ.spef, hmg_tile_fast.spef,
-       hmg_tile.lef, hmg_tile_slow.lib, hmg_tile_typ.lib, hmg_tile_fast.lib,
-       hmg_tile_short_range.sdc, hmg_tile_long_range.sdc,
-       hmg_tile_scan_shift.sdc
-   * - hmg_top/
-     - The same set with hmg_top in place of hmg_tile. hmg_top.gds is the
-       merged GDS, with the four tiles and the SRAMs.
-   * - results/
-     - mode_switch.rst and clock_trees.rst, copies of the run records.
-   * - MANIFEST.txt
-     - The sha256, size and path of every file.
-
-The README gives the targets against the measured results and states
-whether the block is signed off.
-
-What was not run
-================
 
 * The kit's extra DRC rules are left out of both sign-off configurations.
   They were run alone on the layouts of tile run 9 and top run 12 and pass.
@@ -548,3 +481,95 @@ What was not run
   project's own script, not by the sign-off command.
 * The mode-switch simulation has no delays. The tree's duty-cycle distortion
   comes from static timing alone.
+=======
+``make handoff`` gathers everything that you need to place the block in
+``build/handoff/``, one folder a level, from the layouts that ``make signoff``
+built. It never runs the layout flow. It stops with a message when a built
+file is missing, when the tile views in ``build/tile/abstract/`` are not the
+ones that the top was laid out with, or when either added result
+(``runs/mode_switch.rst``, ``runs/clock_trees.rst``) is missing. On the build
+machine it takes about 40 s, and under a second when nothing has changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File (LEVEL is hmg_tile or hmg_top)
+     - Contents
+   * - LEVEL.odb
+     - Final database, in the place-and-route tool's own format, which
+       OpenROAD cannot read. Use the DEF elsewhere.
+   * - LEVEL.def, LEVEL.gds
+     - Final layout. hmg_top.gds is merged with the four tiles and the two
+       frame-buffer SRAMs.
+   * - LEVEL.v
+     - Netlist of the final database, antenna diodes included. Fill, decap
+       and tap cells are left out.
+   * - LEVEL_slow.spef, LEVEL_typ.spef, LEVEL_fast.spef
+     - Nominal extraction with the capacitance unit scaled by 1.12, 1.0 and
+       0.88.
+   * - LEVEL.lef
+     - Abstract. The top's has its signal pins on the west and south edges,
+       obstructions over the whole box (notch included) on Metal1 to TopMetal2,
+       VDD and VSS on its TopMetal2 straps, and SYMMETRY X Y.
+   * - LEVEL_slow.lib, LEVEL_typ.lib, LEVEL_fast.lib
+     - Timing models, each written in a session with its corner alone and
+       without the port drivers. The tile's are the views that the top was
+       laid out with.
+   * - LEVEL_short_range.sdc, LEVEL_long_range.sdc, LEVEL_scan_shift.sdc
+     - Constraints of each mode, standalone.
+   * - results/mode_switch.rst, results/clock_trees.rst
+     - The mode-switch simulation and the insertion and skew report.
+   * - MANIFEST.txt
+     - SHA-256, size in bytes and path of every other file.
+
+The top's timing models are written from the short-range constraints, since
+only a mode's case analysis on the clock-mux enables leaves one clock on each
+tree. They carry the arcs against hclk_a and rd_clk. The arcs against hclk_b
+and scan_clk, and those through scan_en and scan_mode, are not in them. The
+model also drops the exceptions between hclk_a and rd_clk, so an arc that
+crosses between those clocks can be tighter than the block's own timing. Use
+the SDC and SPEF with the netlist where you need long range or shift.
+
+Each SDC is the source constraints of its mode with the common file inlined.
+Every port delay names its clock and a reference pin, the register clock pin
+nearest the mean clock arrival at the slow corner. The clocks are
+propagated, and every exception keeps the reason that stood above it. The
+functional modes hold scan_en and scan_mode at 0 by case analysis, and scan
+shift holds scan_mode at 1.
+
+Checks
+------
+
+``make handoff`` checks every view before it lists it in the manifest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Passes when
+   * - Constraints (scripts/check_mode_sdc.py)
+     - The SDC, read alone into OpenSTA on the netlist with the slow views
+       and parasitics, matches nothing that is missing and gives the same
+       setup and hold slack and the same worst endpoints as the source SDC.
+       It sources no file and calls no helper.
+   * - Top abstract (scripts/check_block_lef.py)
+     - Every signal pin lies on the west or south edge and none on a notch
+       edge, no supply shape enters the notch, and obstructions cover the
+       notch on every routing layer. The notch is read from the DEF.
+   * - Timing models (scripts/check_block_views.py)
+     - Clock-to-output falls from slow to typical to fast at both levels,
+       with the same arcs at every corner.
+   * - GDS (scripts/check_gds_cells.py)
+     - Each level has one top cell, and the tiles and SRAMs are placed with
+       their geometry.
+
+``make handoff-selftest`` runs the first three checks on damaged copies (a
+pin moved onto the notch edge, the Metal3 obstruction removed, an unknown
+port, a faster clock, a reason removed, a view given twice) and passes only
+when each is rejected for its own fault. The GDS check is covered by the
+Python tests.
+
+What was not run
+=========

@@ -436,13 +436,14 @@ analysis on the enable latches of the glitch-free muxes.
 In the repository each mode file sources a common part
 (constraints/NAME_common.sdc, clocks, uncertainty, 5% OCV, drive and load)
 and the sign-off command's procedures that set the port budgets against the
-mean clock arrival. Note that you need both beside the file to read it.
+mean clock arrival. The delivered files in the hand-off folder are written
+out resolved and source nothing, so read those outside this repository.
 
 To place the block, read hmg_top.lef. To time the tier, read the block's
 Liberty view of each corner (hmg_top_slow.lib, hmg_top_typ.lib,
 hmg_top_fast.lib), and use the block's netlist, the SPEF of each corner and
-the mode SDCs where you time it flat. [To be filled in at integration: the
-mode whose constraints the hmg_top Liberty views are written from.]
+the mode SDCs where you time it flat. The hmg_top views are written from the
+short_range constraints (see Hand-off views below).
 
 The tile's views are written from the short_range constraints, one session
 per corner, without the port drivers (which would count into every arc) and

@@ -12,6 +12,10 @@ proc snap {value pitch} {
   return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
 }
 
+proc snap_down {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
@@ -74,10 +78,11 @@ set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
 # Place the bottom row and the vertical arm
 set row_y [snap [expr {$margin + $strip}] $row_height]
 set t0_x [snap $margin $site_width]
-set t1_x [snap [expr {$t0_x + $tile_width + $channel}] $site_width]
-set t2_x [snap [expr {$t1_x + $tile_width + $channel}] $site_width]
+# Round the channels down to the site and row grid, so that none is wider than the specification's 40 um
+set t1_x [snap_down [expr {$t0_x + $tile_width + $channel}] $site_width]
+set t2_x [snap_down [expr {$t1_x + $tile_width + $channel}] $site_width]
 set t3_x $t1_x
-set t3_y [snap [expr {$row_y + $tile_height + $channel}] $row_height]
+set t3_y [snap_down [expr {$row_y + $tile_height + $channel}] $row_height]
 set placement [dict create \
   0 [list $t0_x $row_y MY] \
   1 [list $t1_x $row_y R0] \

@@ -38,6 +38,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Keep the port buffers through timing repair, which otherwise removes one where a shorter path helps setup
+set port_buffers [get_cells -quiet {port_buffer_* clk_port_buffer_*}]
+if {[llength $port_buffers] > 0} {
+  set_dont_touch $port_buffers
+}
+
 # Read the constraints again, so that port delays count from the tree's mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(TOP_CTS_SDC)

@@ -1062,15 +1062,16 @@ specification limits each level's die area to it.
      - x >= 2,550.37 um, y >= 1,079.01 um
      -
    * - T0 (MY), T1, T2 at y = 60.48 um
-     - x = 20.16, 1,299.36 and 2,578.56 um
+     - x = 20.16, 1,298.88 and 2,577.60 um
      -
    * - T3 (MX)
-     - x = 1,299.36 um, y = 1,009.26 um
+     - x = 1,298.88 um, y = 1,005.48 um
      -
 
-Tile positions are the lower-left corners of their placed boxes. The channels
-between the tiles stay at 40 um, and the tables above keep their first
-estimates for reference.
+Tile positions are the lower-left corners of their placed boxes. Each tile
+position is rounded down to the 0.48 um site grid and the 3.78 um row grid,
+so channels A and B and the top-region channel are 39.84 um wide and the
+spine 37.80 um. The tables above keep their first estimates for reference.
 
 Power and IR drop
 -----------------

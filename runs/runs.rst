@@ -61,5 +61,6 @@ Records
 - Top runs 11 and 12: top_readout_region.rst, the readout region's late cells, the readout tree in shift and the
   scan outputs
 - Tile run 8: hmg_tile_run8_signoff.txt, the first whole sign-off that passes, recorded in signoff.csv
+- Top run 13: top_channels.rst, channels within 40 um and the spine's true track use
 - Top run 12 and tile run 9: mode_switch.rst, the range switch at RTL, mixed and netlist level
 - Top run 12 and tile run 9: antenna_partition_edges.rst, the stricter antenna deck at the partition edges

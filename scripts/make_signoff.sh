@@ -10,7 +10,8 @@ SUMMARY=$OUT/summary.txt
 SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
 TILE_JOBS=${TILE_JOBS:-6}
 TOP_JOBS=${TOP_JOBS:-8}
-DRC_JOBS=${DRC_JOBS:-2}
+TILE_DRC_JOBS=${TILE_DRC_JOBS:-2}
+TOP_DRC_JOBS=${TOP_DRC_JOBS:-6}
 rm -rf "$OUT"
 mkdir -p "$LOGS"
 START=$SECONDS
@@ -118,9 +119,11 @@ if [ $built = yes ]; then
   # Check both final layouts with the kit's extra DRC rules, which the configurations leave out
   extra=()
   for level in hmg_tile hmg_top; do
+    jobs=$TILE_DRC_JOBS
+    [ $level = hmg_top ] && jobs=$TOP_DRC_JOBS
     copy=$OUT/extra_rules_$level.toml
     if extra_rules_config signoff/$level.toml "$copy"; then
-      run_drc extra-drc-$level "$copy" build/signoff/extra_rules_$level -j "$DRC_JOBS" &
+      run_drc extra-drc-$level "$copy" build/signoff/extra_rules_$level -j "$jobs" &
       extra+=($!)
     else
       verdict extra-drc-$level FAIL "(no extra_rules line to turn on in signoff/$level.toml)"

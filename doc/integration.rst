@@ -9,8 +9,8 @@ block takes its 16 timestamp lanes on the bottom edge and has every other
 signal on the left edge. The ports are listed in the Foxtrot-HMG interface,
 and their behaviour is given there.
 
-The figures below come from top run 12 and tile run 9, the layouts that
-passed the whole sign-off. They will be replaced by those of the final run.
+The figures below come from top run 13 and tile run 9, the layouts of the
+whole sign-off run of the release (see the README).
 
 Instantiation
 =============
@@ -173,19 +173,19 @@ add.
      - tile run 7, sign-off (the layout of runs 8 and 9)
    * - Top
      - 1.5%
-     - 1.02% (VDD)
-     - top run 12, sign-off
+     - 0.57% (VDD)
+     - top run 13, sign-off
    * - Block, both levels
      - 3%
-     - 1.04%, estimate
+     - 0.59%, estimate
      - the sum of the two
 
-The block uses about 1.04% of its 3% and leaves about 1.96%. These are
+The block uses about 0.59% of its 3% and leaves about 2.4%. These are
 estimates. Each figure comes from the typical-corner power on the workload,
 the top's analysis draws the tiles' current through their abstracts, and it
 feeds every TopMetal2 strap along its whole length. The drop in the tier's
-grid up to the straps is in neither figure. The block takes 122.5 mW on the
-workload at the typical corner (top run 12, each tile counted by its own
+grid up to the straps is in neither figure. The block takes 122.4 mW on the
+workload at the typical corner (top run 13, each tile counted by its own
 run), so eight blocks take about 980 mW, also an estimate.
 
 Clocks
@@ -211,9 +211,9 @@ Clocks
      - 40 ns
      - Test only. Replaces the core clock and rd_clk in scan_shift.
 
-Supply each clock with a 50% duty cycle. The block's tree adds 12 to 22 ps of
-duty-cycle distortion at the tile clock pins at the slow corner and 8 to 16 ps
-at the fast corner, so the shortest static hclk_a phase at a tile is 3.729 ns
+Supply each clock with a 50% duty cycle. The block's tree adds 17 to 19 ps of
+duty-cycle distortion at the tile clock pins at the slow corner and 8 to 11 ps
+at the fast corner, so the shortest static hclk_a phase at a tile is 3.731 ns
 with an ideal source. Any distortion of your own clock comes on top.
 
 Clock insertion
@@ -222,7 +222,7 @@ Clock insertion
 Use the insertion below to balance the tier's trees against the eight
 blocks. It runs from the block's clock port through the glitch-free muxes to
 the clock pins of the registers and SRAMs, taken midway between early and
-late arrival, from the flat timing of top run 12 with every tile's netlist
+late arrival, from the flat timing of top run 13 with every tile's netlist
 and parasitics. The per-tile and per-mode figures are in clock_trees.rst in
 the hand-off results.
 
@@ -240,62 +240,75 @@ the hand-off results.
    * - hclk_a
      - short_range
      - slow
-     - 3.673 / 3.870
-     - 3.741
-     - 0.197
+     - 3.589 / 4.009
+     - 3.698
+     - 0.420
      - 5.1 / 0.7
    * - hclk_a
      - short_range
      - fast
-     - 1.545 / 1.645
-     - 1.585
-     - 0.100
+     - 1.536 / 1.726
+     - 1.594
+     - 0.190
      - 5.1 / 0.7
    * - hclk_b
      - long_range
      - slow
-     - 3.653 / 3.850
-     - 3.721
-     - 0.197
+     - 3.577 / 3.998
+     - 3.686
+     - 0.420
      - 5.1 / 0.7
    * - hclk_b
      - long_range
      - fast
-     - 1.538 / 1.638
-     - 1.578
-     - 0.100
+     - 1.531 / 1.722
+     - 1.589
+     - 0.190
      - 5.1 / 0.7
    * - rd_clk
      - both functional
      - slow
-     - 1.494 / 1.893
-     - 1.575
-     - 0.399
-     - 3.0 / 0.5
-   * - rd_clk
-     - both functional
-     - fast
-     - 0.612 / 0.746
-     - 0.636
+     - 1.446 / 1.580
+     - 1.498
      - 0.134
      - 3.0 / 0.5
+   * - rd_clk
+     - both functional
+     - fast
+     - 0.600 / 0.657
+     - 0.623
+     - 0.058
+     - 3.0 / 0.5
    * - scan_clk
-     - scan_shift
+     - scan_shift, core tree
      - slow
-     - 2.636 / 3.646
-     - 3.498
-     - 1.010
+     - 3.419 / 3.839
+     - 3.528
+     - 0.420
      - none
    * - scan_clk
-     - scan_shift
+     - scan_shift, core tree
      - fast
-     - 1.093 / 1.542
-     - 1.474
-     - 0.449
+     - 1.455 / 1.645
+     - 1.513
+     - 0.190
+     - none
+   * - scan_clk
+     - scan_shift, readout tree
+     - slow
+     - 2.590 / 2.724
+     - 2.642
+     - 0.134
+     - none
+   * - scan_clk
+     - scan_shift, readout tree
+     - fast
+     - 1.086 / 1.143
+     - 1.109
+     - 0.058
      - none
 
-In scan_shift both trees run on scan_clk, and the spread is that of the two
-trees together.
+In scan_shift both trees run on scan_clk, and each is given alone.
 
 Range switch
 ------------
@@ -466,23 +479,50 @@ The tile abstract (hmg_tile.lef) has:
   1.93 um2 on clk, diffusion area 0.71 um2 on every output).
 
 Antennas at the partition edges
-========================
+===============================
+
+The kit's antenna deck, the router's antenna check and the sign-off all pass
+on both levels. The kit's deck counts any diffusion on a net as a diode,
+including a driver that only a higher metal joins, so a gate inside a tile
+can be charged by the top's wire before the driver is connected. A stricter
+copy of the deck, written at run time from the kit's, counts a diffusion only
+from the layer that joins it (``make antenna-strict``, with its self-test
+``make antenna-strict-selftest``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Layout
+     - Markers
+     - Run
+   * - hmg_tile GDS
+     - 0
+     - tile run 9, 219 s on 4 threads
+   * - hmg_top GDS, tiles and SRAMs merged
+     - 0
+     - top run 12, 547 s on 4 threads
+
+No net at a tile edge is marked. The top places 360 sg13g2_antennanp diodes
+before global routing, one beside each tile input and one beside each top
+gate that a tile output drives. Read with the threshold lowered to 100, the
+worst ratio is 195.7 in the merged top (a net inside the tiles) and 199.9 in
+the tile alone. The record is in the runs of the repository
+(antenna_partition_edges.rst).
+
+If you reuse the tile abstract in a top of your own, its antenna values let
+the router's check pass at the tile pins where the merged GDS can still fail.
+The tile's inputs carry no diode inside the tile, and its rst_n input alone
+already reaches 199.9 there (the pin's ANTENNAMAXAREACAR in the abstract), so
+any wire of yours before a diode takes it over the limit. Place a diode beside
+each tile input and beside each gate that a tile output drives before global
+routing, and run the stricter deck on the merged GDS. A ratio up to 220
+against the limit of 200 may stand on that deck, and anything above must be
+repaired.
+
 Hand-off views
 ==============
 
-
-* The kit's extra DRC rules are left out of both sign-off configurations.
-  They were run alone on the layouts of tile run 9 and top run 12 and pass.
-* Timing and IR drop of the block inside the tier are yours to run.
-* Dynamic IR drop and electromigration under switching were not analysed.
-* The IR-drop and power figures above are estimates at the typical corner,
-  and the top's IR drop reads the tiles through their abstracts.
-* The top's sign-off times the tiles through their Liberty views. Flat timing
-  with every tile's netlist and parasitics confirms it, but was run by the
-  project's own script, not by the sign-off command.
-* The mode-switch simulation has no delays. The tree's duty-cycle distortion
-  comes from static timing alone.
-=======
 ``make handoff`` gathers everything that you need to place the block in
 ``build/handoff/``, one folder a level, from the layouts that ``make signoff``
 built. It never runs the layout flow. It stops with a message when a built
@@ -573,4 +613,16 @@ when each is rejected for its own fault. The GDS check is covered by the
 Python tests.
 
 What was not run
-=========
+================
+
+* The kit's extra DRC rules are left out of both sign-off configurations.
+  make signoff runs them alone on both final layouts, and they pass there.
+* Timing and IR drop of the block inside the tier are yours to run.
+* Dynamic IR drop and electromigration under switching were not analysed.
+* The IR-drop and power figures above are estimates at the typical corner,
+  and the top's IR drop reads the tiles through their abstracts.
+* The top's sign-off times the tiles through their Liberty views. Flat timing
+  with every tile's netlist and parasitics confirms it, but was run by the
+  project's own script, not by the sign-off command.
+* The mode-switch simulation has no delays. The tree's duty-cycle distortion
+  comes from static timing alone.

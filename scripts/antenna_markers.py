@@ -127,6 +127,8 @@ def main():
     parser.add_argument("--block-lef", help="list the pins of this block's instances in --def too")
     parser.add_argument("--near", type=float, default=5.0)
     parser.add_argument("--expect", type=int, help="fail unless exactly this many markers are found")
+    parser.add_argument("--allow-ratio", type=float,
+                        help="fail on a marker over this ratio, or on one whose ratio cannot be read")
     arguments = parser.parse_args()
 
     rules, markers = read_report(arguments.report)
@@ -162,6 +164,11 @@ def main():
 
     if arguments.expect is not None and len(markers) != arguments.expect:
         fail(f"{len(markers)} markers, expected {arguments.expect}")
+    if arguments.allow_ratio is not None:
+        over = [marker for marker in markers if marker[3] is None or marker[3] > arguments.allow_ratio]
+        if over:
+            fail(f"{len(over)} markers over a ratio of {arguments.allow_ratio:.0f} or without a ratio")
+        print(f"antenna markers: PASS, none over a ratio of {arguments.allow_ratio:.0f}")
     print(f"Antenna markers: {len(markers)}")
 
 

@@ -141,6 +141,13 @@ if [ $built = yes ]; then
   ) &
   benches=$!
 
+  # Run the stricter antenna deck on both final layouts
+  (
+    run_target antenna-strict-tile antenna-strict-tile
+    run_target antenna-strict-top antenna-strict-top
+  ) &
+  antennas=$!
+
   # Time the flat hierarchy and judge the clock trees and the floorplan
   run_target flat-timing flat-timing-top
   run_target clock-report clock-report-top
@@ -151,12 +158,13 @@ if [ $built = yes ]; then
   run_target check-floorplan check-floorplan
 
   wait $benches
+  wait $antennas
   wait "${extra[@]}"
   wait $levels
 else
   for name in signoff-hmg_tile signoff-hmg_top extra-drc-hmg_tile extra-drc-hmg_top scan-tile \
     powerup-scan-rtl four-state-rtl mode-switch-rtl powerup-scan-mixed four-state-mixed mode-switch-mixed \
-    powerup-scan-gate four-state-gate mode-switch-gate flat-timing clock-report clock-trees utilization-tile \
+    powerup-scan-gate four-state-gate mode-switch-gate antenna-strict-tile antenna-strict-top flat-timing clock-report clock-trees utilization-tile \
     channels-top cut-tracks check-floorplan; do
     verdict "$name" FAIL "(not run: the layouts did not build)"
   done

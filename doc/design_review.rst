@@ -179,3 +179,41 @@ covering test or run.
        272-cycle busy time starts at a discarded FRAME_END too.
      - +test=short_frames
      - passes on the RTL
+
+Mutant survivors
+================
+
+The mutants check of the top draws 30 mutants over all modules, and the
+testbench catches 28 of them. The two survivors below change no output of
+their module for any input sequence, so no test can tell them from the
+design, and the RTL stays as it is. The check's own proof leaves both
+undecided, because each rests on an invariant that holds over any number of
+cycles. Each was proved equal to the design once, with a miter of the module
+and its mutant under free clock, reset and inputs (property-directed
+reachability from a start of zeros). The same miter fails on a mutant that
+does change the outputs. This proof is not one of the project's checks and
+is not rerun.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Mutant
+     - Why no output changes
+     - Covered by
+     - Status
+   * - hmg_readout.sv line 125, u_rd.read_bank is never reset
+     - read_req resets to 1, so stop is high at the first read_clk edge
+       after any reset and clears read_bank there. Until that edge every use
+       of read_bank (issue, bank_done and the words and address taken on an
+       issue) is held off by stop.
+     - None possible, equivalent
+     - survives, proved equal
+   * - hmg_peak_picker.sv line 80, !peak_valid[k] stuck at 0 in u_peak.beaten
+     - An empty slot always holds a sum of 0, because reset, peak_done and
+       every shift move valid and sum together. A candidate always has a sum
+       of at least 1, because a peak must exceed its left neighbour or 0.
+       candidate_sum > peak_sum[k] is therefore already true at every empty
+       slot.
+     - None possible, equivalent
+     - survives, proved equal

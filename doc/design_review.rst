@@ -183,16 +183,22 @@ covering test or run.
 Mutant survivors
 ================
 
-The mutants check of the top draws 30 mutants over all modules, and the
-testbench catches 28 of them. The two survivors below change no output of
-their module for any input sequence, so no test can tell them from the
-design, and the RTL stays as it is. The check's own proof leaves both
-undecided, because each rests on an invariant that holds over any number of
-cycles. Each was proved equal to the design once, with a miter of the module
-and its mutant under free clock, reset and inputs (property-directed
-reachability from a start of zeros). The same miter fails on a mutant that
-does change the outputs. This proof is not one of the project's checks and
-is not rerun.
+The mutants check draws 30 mutants over all modules at each level, and the
+testbench catches 28 of them at the top and 28 at the tile. The four
+survivors below change no output that any legal input sequence can reach,
+so no test can tell them from the design, and the RTL stays as it is. The
+check's own proof leaves them undecided, because each rests on an invariant
+that holds over any number of cycles. Every survivor was simulated with the
+mutation made by hand in a copy of the RTL, and all 12 runs of the testbench
+pass on it, as they do on the design.
+
+The two top survivors were also proved equal to the design once, with a
+miter of the module and its mutant under free clock, reset and inputs
+(property-directed reachability from a start of zeros). The same miter fails
+on a mutant that does change the outputs. The tile's two need the sweep
+timing of the tile controller as an assumption, and that proof did not end
+within 25 minutes. Neither proof is one of the project's checks, and neither
+is rerun.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +223,19 @@ is not rerun.
        slot.
      - None possible, equivalent
      - survives, proved equal
+   * - hmg_cluster_extract.sv line 90, 'step == LAST_STEP' stuck at 0 in
+       the right_sum of u_extract0
+     - At step 258 the window under test is W(255) = c(253) + c(254) +
+       c(255), and the mutant compares it with W(256) = c(254) + c(255)
+       instead of 0. Frame ends lie more than 272 cycles apart, so no sweep
+       starts within three cycles of bin 255, the three counts past it are
+       always 0, and W(255) >= W(256) holds just as W(255) >= 0 does.
+     - None possible, equivalent for every legal sweep
+     - survives, not proved
+   * - hmg_cluster_extract.sv line 90, step[6] inverted in 'step ==
+       LAST_STEP' in the right_sum of u_extract2
+     - The compare now matches step 322, which is never reached during a
+       sweep (step stops at 258), and misses step 258. The outcome is that
+       of the mutant above.
+     - None possible, equivalent for every legal sweep
+     - survives, not proved

@@ -53,9 +53,9 @@ signoff_step() {
 # Python tests of the model and scripts
 step pytest "$PYTEST_PYTHON" -m pytest -q model tests
 
-# Testbench and mutants of the top, testbench of the tile
+# Testbench, coverage and mutants of the top and of the tile
 step top-function signoff_step signoff/hmg_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
-step tile-function signoff_step signoff/hmg_tile.toml --only lock,design,bench,coverage --out build/ci/tile_function
+step tile-function signoff_step signoff/hmg_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function
 
 # Tile through global placement with its checks, then its equivalence to the RTL
 step ci-flow make ci-flow

@@ -179,3 +179,63 @@ covering test or run.
        272-cycle busy time starts at a discarded FRAME_END too.
      - +test=short_frames
      - passes on the RTL
+
+Mutant survivors
+================
+
+The mutants check draws 30 mutants over all modules at each level, and the
+testbench catches 28 of them at the top and 28 at the tile. The four
+survivors below change no output that any legal input sequence can reach,
+so no test can tell them from the design, and the RTL stays as it is. The
+check's own proof leaves them undecided, because each rests on an invariant
+that holds over any number of cycles. Every survivor was simulated with the
+mutation made by hand in a copy of the RTL, and all 12 runs of the testbench
+pass on it, as they do on the design.
+
+The two top survivors were also proved equal to the design once, with a
+miter of the module and its mutant under free clock, reset and inputs
+(property-directed reachability from a start of zeros). The same miter fails
+on a mutant that does change the outputs. The tile's two need the sweep
+timing of the tile controller as an assumption, and that proof did not end
+within 25 minutes. Neither proof is one of the project's checks, and neither
+is rerun.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Mutant
+     - Why no output changes
+     - Covered by
+     - Status
+   * - hmg_readout.sv line 125, u_rd.read_bank is never reset
+     - read_req resets to 1, so stop is high at the first read_clk edge
+       after any reset and clears read_bank there. Until that edge every use
+       of read_bank (issue, bank_done and the words and address taken on an
+       issue) is held off by stop.
+     - None possible, equivalent
+     - survives, proved equal
+   * - hmg_peak_picker.sv line 80, !peak_valid[k] stuck at 0 in u_peak.beaten
+     - An empty slot always holds a sum of 0, because reset, peak_done and
+       every shift move valid and sum together. A candidate always has a sum
+       of at least 1, because a peak must exceed its left neighbour or 0.
+       candidate_sum > peak_sum[k] is therefore already true at every empty
+       slot.
+     - None possible, equivalent
+     - survives, proved equal
+   * - hmg_cluster_extract.sv line 90, 'step == LAST_STEP' stuck at 0 in
+       the right_sum of u_extract0
+     - At step 258 the window under test is W(255) = c(253) + c(254) +
+       c(255), and the mutant compares it with W(256) = c(254) + c(255)
+       instead of 0. Frame ends lie more than 272 cycles apart, so no sweep
+       starts within three cycles of bin 255, the three counts past it are
+       always 0, and W(255) >= W(256) holds just as W(255) >= 0 does.
+     - None possible, equivalent for every legal sweep
+     - survives, not proved
+   * - hmg_cluster_extract.sv line 90, step[6] inverted in 'step ==
+       LAST_STEP' in the right_sum of u_extract2
+     - The compare now matches step 322, which is never reached during a
+       sweep (step stops at 258), and misses step 258. The outcome is that
+       of the mutant above.
+     - None possible, equivalent for every legal sweep
+     - survives, not proved

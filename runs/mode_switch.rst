@@ -6,7 +6,9 @@ range_sel in the frame gap, from short range to long range and back, 34 times. I
 four tiles and the two frame-buffer banks for a phase under 3.75 ns and checks every frame that is read out
 against the reference model. It was run at commit 2c4cb3a, with seed 1, on the RTL (``make mode-switch-rtl``),
 on the top's RTL with the tile netlist (``make mode-switch-mixed``) and on both netlists
-(``make mode-switch-gate``). The netlists were written from the databases of top run 12 and tile run 9.
+(``make mode-switch-gate``). The netlists were written from the databases of top run 12 and tile run 9. The same
+three runs in ``make signoff`` at 161e347, on the netlists of top run 13 and tile run 9, pass with the same
+summary lines and the same 34 switch lines.
 
 The switch sequence, from the netlist run (the other two logs are the same line for line)::
 
@@ -62,9 +64,9 @@ Not modelled
 
 The simulations run without delays, so they show that the muxes never cut a phase short and that no frame is
 lost or changed across a switch. They do not show the duty-cycle distortion of the clock tree. That comes from
-the static clock report of top run 12 (``make clock-report-top``, tabulated in clock_trees.rst) and from flat
-timing. With a 50% duty cycle at the port, the tile clock pins see 12 to 21 ps of distortion at the slow corner
-and 9 to 16 ps at the fast corner in short range (13 to 22 ps and 8 to 15 ps in long range, against 5 ns
-phases). The shortest static phase is therefore 3.729 ns low at u_tile2/clk (slow corner), against 3.750 ns in
-the simulation. The source clock's own duty cycle adds to this and is the receiver's to hold. The frame-buffer
+the static clock report (``make clock-report-top``, tabulated in clock_trees.rst) and from flat timing. With
+a 50% duty cycle at the port, the tile clock pins of top run 13 see 18 to 19 ps of distortion at the slow corner
+and 9 to 11 ps at the fast corner in short range (17 to 18 ps and 8 to 10 ps in long range, against 5 ns
+phases; run 12 had 12 to 21 ps and 9 to 16 ps). The shortest static phase is therefore 3.731 ns low at
+u_tile0/clk and u_tile1/clk (slow corner), against 3.750 ns in the simulation. The source clock's own duty cycle adds to this and is the receiver's to hold. The frame-buffer
 clock pins are not in the static duty-cycle report.

@@ -43,13 +43,16 @@ Run   Stage reached                 WNS / TNS (ns)   Long WNS  Hold (ns) Overflo
 10    GDS, whole sign-off           +0.346 / 0       +0.496    +0.089    399              1          5,036,502
 11    GDS, whole sign-off PASS      +1.203 / 0       +1.831    +0.074    50               0          5,032,565
 12    GDS, whole sign-off PASS      +1.194 / 0       +1.835    +0.045    54               0          5,032,037
+13    make signoff PASS             +1.463 / 0       +1.666    +0.041    64               0          5,032,852
 ===== ============================= ================ ========= ========= ================ ========== ===========
 
 Top figures up to run 8 are the flow's own after global-route repair. Run 10's are the sign-off's (setup and
 hold) and the flat timing's (long range), with every tile's netlist and parasitics. Run 11's are the sign-off's;
 its flat timing meets too (short range +0.497 ns setup, shift +0.053 ns hold at the fast corner). Excerpt in
 hmg_top_run11_signoff.txt. Run 12 adds the gates that hold the scan outputs low outside test (0cc5abd, 132603f);
-excerpt in hmg_top_run12_signoff.txt.
+excerpt in hmg_top_run12_signoff.txt. Run 13 rounds the tile positions down so that every channel is within 40 um
+(top_channels.rst), and is the layout of the first ``make signoff`` run that passed, at 161e347, on a fresh clone
+(make_signoff_161e347.txt).
 
 Records
 -------

@@ -15,16 +15,16 @@ hmg_tile,timed_endpoints,23262
 hmg_tile,wire_length_um,963278
 hmg_top,bench_events_per_cycle,16
 hmg_top,bench_list_cycles,549
-hmg_top,cell_area_um2,343856
+hmg_top,cell_area_um2,344671
 hmg_top,core_area_um2,7.56916e+06
 hmg_top,die_area_um2,7.69748e+06
 hmg_top,excepted_endpoints,1088
 hmg_top,exceptions,26
-hmg_top,hold_slack_ns,0.04489
+hmg_top,hold_slack_ns,0.041463
 hmg_top,max_delays_ns,57.5
 hmg_top,period_ns,7.5
-hmg_top,power_mw,122.462
-hmg_top,setup_slack_ns,1.19413
+hmg_top,power_mw,122.44
+hmg_top,setup_slack_ns,1.46322
 hmg_top,synth_cells,13597
 hmg_top,timed_endpoints,26158
-hmg_top,wire_length_um,1.23238e+06
+hmg_top,wire_length_um,1.22481e+06

@@ -7,67 +7,73 @@ one bin-ordered list of 20-bit sums and picks the four strongest peaks. Frames l
 readout on their own clock. The block is built in IHP SG13G2 at 133.33 MHz (slow corner, 1.08 V, 125 C) as four
 hardened tile partitions (hmg_tile, 4 SRAMs each) and a top (hmg_top, 2 frame-buffer SRAMs) on an L-shaped die.
 
-![Routed top, run 12](doc/images/hmg_top_run12.png)
+![Routed top, run 13](doc/images/hmg_top_run13.png)
 
-Routed top of run 12 (`make top-routed-picture`): T0, T1 and T2 along the bottom, T3 over T1 in the vertical arm, the
+Routed top of run 13 (`make top-routed-picture`): T0, T1 and T2 along the bottom, T3 over T1 in the vertical arm, the
 frame-buffer banks at the north-west with the readout beside and below them, and the notch (shaded) blocked for cells,
 routing and power.
 
-**Status: both levels signed off.** The sign-off command gives SIGNOFF PASS for hmg_tile (tile run 9, 28 checks) and
-for hmg_top with the four tiles merged (top run 12, 30 checks), every mode and corner. The RTL is frozen at commit
-`38bbfc6`, with one later change (`0cc5abd`, scan outputs held low outside test) whose reason its commit states.
-`signoff/pending` is empty; what was not run is listed below.
+**Status.** In the last whole run, `make signoff` on a fresh clone of commit `161e347`, the sign-off command gave
+SIGNOFF PASS for hmg_tile (tile run 9 layout, 28 checks) and for hmg_top with the four tiles merged (top run 13, 29
+checks), the kit's extra DRC rules passed on the tile, and every script of the project's own passed. The verdict of
+that run's extra DRC rules on the top is recorded in `runs/` once it ends. The clone lay outside the project's folder,
+so the lock check had no locked files to compare there and printed N/A; it passes in CI. `signoff/pending` is empty.
+The RTL is frozen at commit `38bbfc6`, with one later change (`0cc5abd`, scan outputs held low outside test) whose
+reason its commit states.
 
 ## Targets and results
 
-Figures come from the layout of commit `132603f` (top run 12) and the tile layout signed off at `0cc5abd` (tile run
-9, the layout of runs 7 and 8), unless the row names another run (see `runs/`). Excerpts of the sign-off runs are in
-`runs/`.
+Figures come from `make signoff` at `161e347` (top run 13, tile run 9), unless the row names another run. The run's
+sign-off reports and its own scripts' verdicts are excerpted in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained events per cycle | at least 16 | 16.00 | testbench workload |
 | List complete after frame end, K = 4 | at most 560 cycles | 549 (four 256-entry lists) | testbench workload |
-| Placed setup, tile, short / long range, slow corner | -0.375 ns | +0.806 / +2.13 ns apart from scan_out, whose budget was then unset (-1.089 / -1.164 with it) | tile run 2, placed |
-| Placed setup, top, short / long range, slow corner | -0.375 ns | -0.013 / +1.312 ns | top run 5, placed |
 | Tile setup, short / long range, slow corner | 0 ns | +0.370 / +1.695 ns | tile run 9, sign-off |
 | Tile hold, fast corner | 0 ns | +0.050 ns | tile run 9, sign-off |
-| Top setup, short / long range, slow corner | 0 ns | +1.194 / +1.835 ns | top run 12, sign-off |
-| Top hold, every mode, fast corner | 0 ns | +0.045 ns | top run 12, sign-off |
-| Flat timing, all tiles' parasitics, short range slow | 0 ns | +0.497 / +0.204 ns setup / hold | top run 12, `make flat-timing-top` |
-| Flat timing, scan shift, fast corner hold | 0 ns | +0.053 ns | top run 12, `make flat-timing-top` |
-| Core clock insertion, port through the muxes, both modes | at most 5.1 ns | 3.65 to 3.87 ns | top run 12, `make clock-report-top` |
-| Core clock skew across tiles and top | at most 0.7 ns | 0.197 ns | top run 12 |
-| rd_clk insertion and skew | 3.0 ns, 0.5 ns | 1.49 to 1.89 ns, 0.399 ns | top run 12 |
-| Duty-cycle distortion at tile clock pins | reported | 12 to 22 ps slow, 8 to 16 ps fast | top run 12 |
-| Clock-pin slew, typical corner | at most 150 ps | 91.5 ps | top run 12, sign-off |
-| Shortest clock phase at any tile clock pin across range switches | at least 3.75 ns | 3.750 ns | mode-switch bench, RTL, mixed and netlist |
-| Tile utilization (cells, taps and macros over core) | 53% | 52.9% | tile run 9, `scripts/utilization.py` |
-| Channels between tiles | at most 40 um | 40 um | top floorplan |
-| Track use of each 40 um cut | about 60% | spine 59.6%, channel A 19.1%, top-region channel 1.1%, channel B 0% | placed top of run 12, `make cut-tracks` |
-| Static IR drop, tile | 1.5% | 0.0245% | tile run 7, sign-off |
-| Static IR drop, top | 1.5% | 1.02% | top run 12, sign-off |
+| Top setup, short / long range, slow corner | 0 ns | +1.463 / +1.666 ns | top run 13, sign-off |
+| Top hold, every mode, fast corner | 0 ns | +0.041 ns | top run 13, sign-off |
+| Flat timing with every tile's parasitics, setup, short range slow | 0 ns | +0.497 ns | top run 13, `make flat-timing-top` |
+| Flat timing, hold, every mode, fast corner | 0 ns | +0.045 ns | top run 13, `make flat-timing-top` |
+| Core clock insertion, port through the muxes, both functional modes | at most 5.1 ns | 3.58 to 4.01 ns | top run 13, `make clock-report-top` |
+| Core clock skew across tiles and top | at most 0.7 ns | 0.420 ns | top run 13, `make clock-report-top` |
+| rd_clk insertion and skew | 3.0 ns, 0.5 ns | 1.45 to 1.58 ns, 0.134 ns | top run 13, `make clock-report-top` |
+| Duty-cycle distortion at tile clock pins | reported | 17 to 19 ps slow, 8 to 11 ps fast | top run 13, `runs/clock_trees.rst` |
+| Clock-pin slew, typical corner | at most 150 ps | 94.6 ps | top run 13, sign-off |
+| Shortest clock phase at any tile clock pin across range switches | at least 3.75 ns | 3.750 ns in simulation; 3.731 ns static low phase | `make mode-switch` at RTL, mixed and netlist level; static figure from the clock report |
+| Tile utilization (cells, taps and macros over core) | 53% +/- 3 | 52.9% | tile run 9, `make utilization-tile` |
+| Channels between tiles | at most 40 um | 39.84 um (A, B, top-region channel), 37.80 um (spine) | top run 13, `make channels-top` |
+| Track use of each cut | 60% | at most 21.2% (top-region channel), spine 17.8% | top run 13, `make cut-tracks` |
+| Static IR drop, tile | 1.5% | 0.024% | tile run 9, sign-off |
+| Static IR drop, top | 1.5% | 0.57% | top run 13, sign-off |
+| Die area, tile / top | 1,124,000 / 7,700,000 um2 | 1,123,912 / 7,697,475 um2 | sign-off goals |
 | Tile cells, planned 14,000 (limit of the specification 28,000) | estimate | 14,772 synthesized, 18,322 final | tile run 9 |
-| Top cells, planned 9,000 (limit of the specification 18,000) | estimate | 13,597 synthesized, 17,395 placed | top run 12 |
+| Top cells, planned 9,000 (limit of the specification 18,000) | estimate | 13,597 synthesized, 17,440 placed | top run 13 |
 
 K is 4: the tile came to 9,386 cells at K = 2, 12,263 at K = 3 and 15,129 at K = 4 at its first synthesis, and K = 4
-is nearest the 14,000-cell estimate. The tile outline is 1238.88 x 907.20 um and the die 3923.64 x 1961.82 um, with the
-notch at the upper right (0.35 W by 0.45 H). Power on the workload at the typical corner is 23.0 mW for a tile (tile run
-9) and 122.5 mW for the whole block (top run 12, each tile counted by its own run).
+is nearest the 14,000-cell estimate. The outline, fixed at RTL freeze, is 1238.88 x 907.20 um for the tile and
+3923.64 x 1961.82 um for the die, with the notch at the upper right (0.35 W by 0.45 H). Power on the workload at the
+typical corner is 23.0 mW for a tile and 122.4 mW for the whole block, each tile counted by its own run. The power and
+IR-drop figures are estimates at the typical corner, and the top's read the tiles through their abstracts.
+
+The shortest phase needs a note. The glitch-free muxes never give a phase under 3.75 ns in the range-switch simulation,
+which runs without delays. The routed tree adds 17 to 19 ps of duty-cycle distortion at the tile clock pins at the slow
+corner, so with an ideal 50% hclk_a the static low phase there is 3.731 ns. Read as a static limit, 3.75 ns would be
+missed by 19 ps, as it would by any tree that distorts the duty cycle at all.
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and its tests, the RTL of both levels (frozen at `38bbfc6`), the
-testbench (12 runs, coverage 99.4% of lines and 97.4% of branches at the top and 100% at the tile, mutants 28 of 30 and
-20 of 20 at both levels), the gate-level runs from three random starts and all ones at both levels, the mode-switch
-simulation, the power-up scan shift and the four-state run at the RTL, mixed and netlist levels, the scan shift
-simulation of the tile's chains, flat timing in every mode and corner, the track use of every cut, and the whole
-sign-off of both levels (SIGNOFF PASS, recorded in `runs/signoff.csv`).
+Closed: the specification, the reference model and its tests, the RTL of both levels, the testbench (coverage 99.4%
+of lines and 97.4% of branches at the top, 100% at the tile; mutants 28 of 30 at each level, with the survivors shown
+equal to the design in the review record, and 20 of 20 control mutants), the gate-level runs, the mode-switch
+simulation, the power-up scan shift and the four-state run at the RTL, mixed and netlist levels, the scan shift of the
+tile's chains, flat timing in every mode and corner, the clock trees against their limits, utilization, channels and
+cut tracks, the kit's extra DRC rules on both layouts, and the whole sign-off of both levels.
 
-Open: nothing in `signoff/pending`. Both sign-off configurations leave the kit's extra DRC rules out
-(`[decks] extra_rules = false`); drc-only runs with them on passed on the layouts of tile run 9 (19 minutes) and top
-run 12 (38 minutes), excerpts in `runs/extra_drc_rules.txt`. Not run: the stricter antenna deck that the
-place-and-route notes describe for partition edges.
+Open: nothing in `signoff/pending`. The stricter antenna deck for partition edges ran on tile run 9 and top run 12
+with no marker (`runs/antenna_partition_edges.rst`); `make signoff` runs it on the final layouts from `dd761fe` on.
+What rests on an estimate or was not run is listed at the end of the integration notes.
 
 ## Using the repository
 
@@ -77,15 +83,25 @@ The checks that every change must pass run with
 
 which runs the Python tests, the function sign-off of both levels with mutants, the tile through global placement with
 its constraint, macro and supply checks, the equivalence proof and its self-test, the early sign-off of both levels, the
-top through global placement and the floorplan check. It ends with a line `N passed, N failed`.
+top through global placement and the floorplan check. It ends with a line `N passed, N failed` and takes about 15
+minutes on the build machine.
 
-`make gds-tile abstract-tile` and then `make gds-top` build both levels from a clean checkout into `build/`, which is
-never committed. `make handoff` gathers, in about 40 s and without running the layout flow, what chip integration needs
-for each level in `build/handoff/`: database, DEF, GDS, netlist, LEF, and Liberty and SPEF for each corner, standalone
-constraints of each mode, the two added results and a manifest (see the integration notes, Hand-off views).
-`make timing-tile`, `make flat-timing-top` and `make clock-report-top` give the routed timing and clock
-figures above. The scan, four-state and mode-switch simulations run with `make scan-tile`, `make four-state`,
-`make powerup-scan` and `make mode-switch`.
+    make signoff
+
+builds both levels from a clean checkout (tile to GDS with its views and routed timing, top to GDS with the four tiles
+merged and extracted), runs the sign-off command in full on `signoff/hmg_tile.toml` and then `signoff/hmg_top.toml`,
+runs the kit's extra DRC rules on both layouts, and runs the project's own scripts: flat timing in every mode and
+corner, the clock-tree limits and the per-mode table (`runs/clock_trees.rst`), the scan shift of the tile's chains, the
+power-up shift, the four-state run and the range switch at the RTL, mixed and netlist levels, the stricter antenna deck,
+tile utilization, channel widths, cut tracks and the floorplan check. It prints one verdict line for each, ends with
+`MAKE SIGNOFF PASS` or `MAKE SIGNOFF FAIL`, keeps every log in `build/make_signoff/logs/` and takes about 45 minutes.
+`SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`. No timing ECO was needed: the routed tile meets
+every limit, so the ECO stage (`make eco-tile`) is not part of the build.
+
+`make handoff`, after `make signoff`, gathers what chip integration needs for each level in `build/handoff/` in about
+40 s and without running the layout flow: database, DEF, GDS, netlist, LEF, Liberty and SPEF for each corner,
+standalone constraints of each mode, the mode-switch and clock-tree records, and a manifest (see the integration notes,
+Hand-off views).
 
 ## Required tools
 

@@ -51,8 +51,7 @@ hold) and the flat timing's (long range), with every tile's netlist and parasiti
 its flat timing meets too (short range +0.497 ns setup, shift +0.053 ns hold at the fast corner). Excerpt in
 hmg_top_run11_signoff.txt. Run 12 adds the gates that hold the scan outputs low outside test (0cc5abd, 132603f);
 excerpt in hmg_top_run12_signoff.txt. Run 13 rounds the tile positions down so that every channel is within 40 um
-(top_channels.rst), and is the layout of the first ``make signoff`` run that passed, at 161e347, on a fresh clone
-(make_signoff_161e347.txt).
+(top_channels.rst), and is the layout of release 1.0 (make_signoff_ec3a6c4.txt, release_1.0.txt).
 
 Records
 -------
@@ -65,5 +64,7 @@ Records
   scan outputs
 - Tile run 8: hmg_tile_run8_signoff.txt, the first whole sign-off that passes, recorded in signoff.csv
 - Top run 13: top_channels.rst, channels within 40 um and the spine's true track use
+- Top run 13 and tile run 9: make_signoff_ec3a6c4.txt, the whole make signoff runs of release 1.0, and
+  release_1.0.txt, its release runs
 - Top run 12 and tile run 9: mode_switch.rst, the range switch at RTL, mixed and netlist level
 - Top run 12 and tile run 9: antenna_partition_edges.rst, the stricter antenna deck at the partition edges

@@ -13,18 +13,18 @@ Routed top of run 13 (`make top-routed-picture`): T0, T1 and T2 along the bottom
 frame-buffer banks at the north-west with the readout beside and below them, and the notch (shaded) blocked for cells,
 routing and power.
 
-**Status.** In the last whole run, `make signoff` on a fresh clone of commit `161e347`, the sign-off command gave
-SIGNOFF PASS for hmg_tile (tile run 9 layout, 28 checks) and for hmg_top with the four tiles merged (top run 13, 29
-checks), the kit's extra DRC rules passed on the tile, and every script of the project's own passed. The verdict of
-that run's extra DRC rules on the top is recorded in `runs/` once it ends. The clone lay outside the project's folder,
-so the lock check had no locked files to compare there and printed N/A; it passes in CI. `signoff/pending` is empty.
-The RTL is frozen at commit `38bbfc6`, with one later change (`0cc5abd`, scan outputs held low outside test) whose
-reason its commit states.
+**Release 1.0 is commit `ec3a6c4`, tagged `v1.0`, and both levels are signed off there.** `make signoff` on a fresh
+clone of `ec3a6c4` passed every step (`runs/make_signoff_ec3a6c4.txt`): SIGNOFF PASS for hmg_tile (tile run 9 layout,
+29 checks) and for hmg_top with the four tiles merged (top run 13, 30 checks), the kit's extra DRC rules on both
+layouts, the stricter antenna deck and every script of the project's own. `signoff run --release` then passed on both
+levels from a second fresh clone of the same commit (`runs/release_1.0.txt`). `signoff/pending` is empty. The RTL is
+frozen at commit `38bbfc6`, with one later change (`0cc5abd`, scan outputs held low outside test) whose reason its
+commit states. The release notes are in `doc/release_notes.rst`.
 
 ## Targets and results
 
-Figures come from `make signoff` at `161e347` (top run 13, tile run 9), unless the row names another run. The run's
-sign-off reports and its own scripts' verdicts are excerpted in `runs/`.
+Figures come from `make signoff` at `ec3a6c4` (top run 13, tile run 9), unless the row names another run. The run's
+sign-off reports and its own scripts' verdicts are excerpted in `runs/make_signoff_ec3a6c4.txt`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -65,15 +65,15 @@ missed by 19 ps, as it would by any tree that distorts the duty cycle at all.
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its tests, the RTL of both levels, the testbench (coverage 99.4%
-of lines and 97.4% of branches at the top, 100% at the tile; mutants 28 of 30 at each level, with the survivors shown
-equal to the design in the review record, and 20 of 20 control mutants), the gate-level runs, the mode-switch
+of lines and 97.4% of branches at the top, 100% at the tile; mutants 28 of 30 at each level and 20 of 20 control mutants,
+with the top's two survivors proved and the tile's two argued equal to the design in the review record), the gate-level runs, the mode-switch
 simulation, the power-up scan shift and the four-state run at the RTL, mixed and netlist levels, the scan shift of the
 tile's chains, flat timing in every mode and corner, the clock trees against their limits, utilization, channels and
 cut tracks, the kit's extra DRC rules on both layouts, and the whole sign-off of both levels.
 
-Open: nothing in `signoff/pending`. The stricter antenna deck for partition edges ran on tile run 9 and top run 12
-with no marker (`runs/antenna_partition_edges.rst`); `make signoff` runs it on the final layouts from `dd761fe` on.
-What rests on an estimate or was not run is listed at the end of the integration notes.
+Open: nothing in `signoff/pending`. What rests on an estimate or was not run is listed in the release notes and at
+the end of the integration notes: dynamic IR drop and electromigration, the block's timing and IR drop inside the tier,
+and a formal proof of the tile's two surviving mutants.
 
 ## Using the repository
 
@@ -83,8 +83,8 @@ The checks that every change must pass run with
 
 which runs the Python tests, the function sign-off of both levels with mutants, the tile through global placement with
 its constraint, macro and supply checks, the equivalence proof and its self-test, the early sign-off of both levels, the
-top through global placement and the floorplan check. It ends with a line `N passed, N failed` and takes about 15
-minutes on the build machine.
+top through global placement and the floorplan check. It ends with a line `N passed, N failed`. On a fresh clone with an empty
+HOME (`.ci/run`) it took 16.5 minutes at `057db86` and 19 minutes at `ec3a6c4`, the latter beside other runs.
 
     make signoff
 
@@ -94,7 +94,8 @@ runs the kit's extra DRC rules on both layouts, and runs the project's own scrip
 corner, the clock-tree limits and the per-mode table (`runs/clock_trees.rst`), the scan shift of the tile's chains, the
 power-up shift, the four-state run and the range switch at the RTL, mixed and netlist levels, the stricter antenna deck,
 tile utilization, channel widths, cut tracks and the floorplan check. It prints one verdict line for each, ends with
-`MAKE SIGNOFF PASS` or `MAKE SIGNOFF FAIL`, keeps every log in `build/make_signoff/logs/` and takes about 45 minutes.
+`MAKE SIGNOFF PASS` or `MAKE SIGNOFF FAIL`, keeps every log in `build/make_signoff/logs/`. At `ec3a6c4` it took 94 minutes, 92 of them in the top's
+extra-rules DRC, which ran beside other jobs.
 `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`. No timing ECO was needed: the routed tile meets
 every limit, so the ECO stage (`make eco-tile`) is not part of the build.
 
@@ -118,4 +119,5 @@ Hand-off views).
 - `doc/interface.rst`: ports, registers and every case where requests meet.
 - `doc/design_review.rst`: review findings with the test or run that covers each.
 - `doc/integration.rst`: notes for chip integration.
+- `doc/release_notes.rst`: what release 1.0 contains and the runs that signed it off.
 - `runs/`: the runs table and the records of the runs that decided something.

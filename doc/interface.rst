@@ -52,6 +52,8 @@ Ports are listed in the order of the module header.
      - 1
      - async
      - 0 selects hclk_a (short range), 1 selects hclk_b (long range).
+       Changes only in the frame gap, with the switch window of the
+       Foxtrot-HMG specification, section Range switch.
    * - rst_n
      - in
      - 1
@@ -372,7 +374,8 @@ word between them, and frames are sent in the order in which they ended.
    * - Word
      - Bits
    * - 0 header
-     - [31:28] 0xA, [27:16] frame number, [15:7] N (0 to 256), [6:0] 0
+     - [31:28] 0xA, [27:16] frame number, [15:7] N (0 to 256), [6] range
+       (release 1.1), [5:0] 0
    * - 1 counts
      - [31:24] short-frame count, [23:16] overflow count, [15:8] error count,
        [7:0] 0
@@ -386,6 +389,28 @@ The list holds every merged bin whose sum is not 0. The counts word carries
 the counters as they stood at the frame's accepted FRAME_END, so a frame
 dropped for lack of a bank shows in the counts word of a later frame.
 With rd_ready high the readout sends one word per rd_clk cycle.
+
+The header word differs between releases only in bit [6]:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Release
+     - Header word
+   * - 1.0
+     - [31:28] 0xA, [27:16] frame number, [15:7] N, [6:0] 0 in both ranges.
+   * - 1.1
+     - [31:28] 0xA, [27:16] frame number, [15:7] N, [6] 0 for a frame taken
+       in short range and 1 for one taken in long range, [5:0] 0.
+
+In release 1.1 the range is that of the frame window, whatever range_sel
+reads while the frame is merged or waits in a bank. A header of release 1.0
+and a short-range header of release 1.1 are equal, so bit [6] has meaning
+only where the integration knows that the block is release 1.1. The first frame after
+rst_n or power-up carries the range in which it was taken, as does the first
+frame sent after rd_rst_n alone. The Foxtrot-HMG specification, section Frame
+range, gives the point at which the range is taken.
 
 Resets
 ======
@@ -489,6 +514,10 @@ Where requests meet
    * - Range switch with fs_valid or ts_valid high inside the switch window
      - Undefined. The receiver must keep the window (Foxtrot-HMG
        specification, section Range switch).
+   * - range_sel change inside a frame (between its FRAME_START and
+       FRAME_END)
+     - Undefined, for that frame's words and its range bit. range_sel
+       changes only in the frame gap.
    * - scan_mode change outside the scan entry sequence
      - Undefined. scan_mode changes only with the clocks stopped and both
        resets asserted.

@@ -43,6 +43,13 @@ Changes since the freeze:
   four-state run found scan_out unknown after reset at the mixed and netlist
   levels (a tile's chain ends on an unreset register).
 
+Release 1.0 is commit ``ec3a6c4``. Its RTL stays in ``rtl/`` as released, and
+make still rebuilds both of its layouts from it. Release 1.1 adds the frame's
+range to the header word (see Frame range). Its RTL, reference model and
+testbench changes are patches in ``eco/``, which make applies to a copy under
+``build/``, and its top layout is a functional ECO on the routed release 1.0
+top (see Release 1.1 ECO). The tile is the same in both releases.
+
 Units
 =====
 
@@ -57,6 +64,10 @@ Units
      - hmg_clk_rst
      - Core clock muxes (range and test), readout test mux, one reset
        synchronizer per domain.
+   * - u_range_sync
+     - hmg_sync
+     - Release 1.1 only. Brings range_sel into the core domain for the
+       header word's range bit.
    * - u_dec
      - hmg_frame_decoder
      - Decodes the frame stream, keeps the frame state, the busy time and
@@ -81,7 +92,8 @@ Units
    * - u_fb
      - hmg_frame_buffer
      - Two banks (u_bank0, u_bank1, hmg_sram_2p256x32), each with its own
-       header and peak registers, and the ownership handshake.
+       header and peak registers, the number queue and the ownership
+       handshake.
    * - u_rd
      - hmg_readout
      - Reads a bank on rd_clk and sends header, counts, peaks and list.
@@ -443,7 +455,7 @@ word moves, except at rd_rst_n.
    * - Word
      - Bits
    * - 0 header
-     - [31:28] 0xA, [27:16] frame number, [15:7] N, [6:0] 0
+     - [31:28] 0xA, [27:16] frame number, [15:7] N, [6] range, [5:0] 0
    * - 1 counts
      - [31:24] short-frame count, [23:16] overflow count, [15:8] error count,
        [7:0] 0
@@ -457,8 +469,81 @@ FRAME_END of the frame (cycle E). The decoder latches them into a snapshot at
 E, the snapshot is carried with the frame number, and the frame buffer copies
 it into the bank's counts register when the frame's list starts. A frame
 dropped for lack of a bank therefore shows in the counts word of a later
-frame. The readout sends one word per rd_clk cycle while rd_ready is
+frame.
+
+The carrier is the number queue of the frame buffer, two entries deep. An
+entry (frame number, counts snapshot and, in release 1.1, range) is pushed on
+the edge after E of every frame that is not discarded, and popped at the end
+word of each merged list, whether the list is written to a bank or dropped.
+The bank takes the popped entry into its header registers at hand-over. The readout sends one word per rd_clk cycle while rd_ready is
 high.
+
+Frame range
+-----------
+
+A frame leaves the readout long after it was taken, and the range can change
+in any frame gap, so the header word carries the range in which the frame was
+taken: bit [6] is 0 for short range (bins of hclk_a cycles, 100 per laser
+period) and 1 for long range (bins of hclk_b cycles, 200 per laser period).
+This bit is new in release 1.1. The Foxtrot-HMG interface gives the header
+word of each release.
+
+range_sel is asynchronous to the core clock, so a two-flop synchronizer
+(hmg_sync, instance u_range_sync of hmg_top) brings it into the core domain
+on the core clock. Its flops are reset by the decoder's reset, which asserts
+at once with rst_n (through the reset synchronizer and the delay pipeline,
+whose flops all clear asynchronously) and releases with the rest of the top's
+core logic. The synchronizer therefore holds 0 while the core is in reset,
+also while the core clock is stopped, and follows range_sel within three core
+cycles after the release (two flops and one cycle for a first flop that
+resolves late).
+
+The decoder registers the synchronizer's output on every edge, beside the
+frame number, into its range register. The number queue takes that register
+on the same edge as the counts snapshot, the edge after E, so the range of a
+frame is range_sel as the synchronizer showed it at E, which is range_sel two
+to three core cycles before E. From there the range travels in the number
+queue entry into the bank's range register at hand-over. The range register
+of each bank is not reset, like the other header registers, so a header that
+the readout sends while the core is in reset keeps its bit.
+
+range_sel changes only in the frame gap, and the receiver keeps fs_valid and
+every ts_valid low from 8 cycles of the old clock before a change and for 17
+cycles of the new clock after it (see Range switch). Events of a frame are
+taken up to E + 7 (see Frame window), so a change comes at E + 16 or later,
+and the next FRAME_START at least 17 cycles after it. The two-flop synchronizer has settled on the
+frame's range long before E and still shows it at E, so the bit is the range
+of every cycle of the frame window. A switch in the gap after E does not
+change the bit of a frame whose list is still being merged or is waiting in a
+bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Bit [6] of the header word
+   * - Frame taken in short range
+     - 0
+   * - Frame taken in long range
+     - 1
+   * - First frame after rst_n (power-up included)
+     - The range of that frame. The synchronizer holds 0 during the reset
+       and follows range_sel within three core cycles after the core logic
+       leaves reset, and a FRAME_START is accepted no earlier than 272
+       cycles later.
+   * - First frame sent after rd_rst_n alone
+     - The range in which that frame was taken. rd_rst_n does not reach the
+       synchronizer or the number queue.
+   * - Scan mode
+     - Carries no meaning. The synchronizer and every new register on the
+       range's path are scan flops of chain 0 and shift with it. scan_mode
+       changes only with both resets asserted, so the first frame after
+       test carries its true range, and the scanned-in header bits are
+       written again before a bank is handed over.
+   * - range_sel changes inside a frame
+     - Undefined, for the whole frame. A receiver must not do this (see
+       Range switch).
 
 Resets
 ======

@@ -180,6 +180,96 @@ covering test or run.
      - +test=short_frames
      - passes on the RTL
 
+Release 1.1 review
+==================
+
+The change of release 1.1 (the frame's range in bit [6] of the header word)
+was reviewed against the requirements, the specification and the interface
+before its RTL patch was written. Findings E1 to E7 are that review's, and
+each fix is in the Foxtrot-HMG specification (sections Frame range, Release
+1.1 ECO and Readout words) or the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 20 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The specification pointed to an ECO section that did not exist, so
+       neither the cells, their clock and scan, the new crossing into the
+       readout nor the ECO's sign-off was planned. In release 1.0 bit 6 of
+       the header case of the readout's word mux is a constant 0, so the
+       readout's logic changes too.
+     - high
+     - Section Release 1.1 ECO: the new registers and cones, their place,
+       clock leaves and chain, the crossing entry, and the ECO's own
+       sign-off configuration with a [frozen] table.
+     - Sign-off of the ECO configuration, scan shift and range switch on
+       the ECO netlist
+     - STATUS_E1
+   * - E2
+     - A frame starts on hclk_a, traffic pauses, range_sel switches, and the
+       frame ends on hclk_b. The interface allowed it, and the bit has no
+       single value.
+     - medium
+     - range_sel changes only in the frame gap (interface, ports and Where
+       requests meet). A change inside a frame leaves that frame undefined.
+     - Assertion in the range-switch bench on range_sel inside a frame
+     - STATUS_E2
+   * - E3
+     - The synchronizer's reset was named only as the decoder's. If that
+       reset needed clock edges, a reset in long range would hold 1 while
+       the core clock is stopped, and a power-up would show X.
+     - low
+     - The decoder's reset asserts at once with rst_n through flops that all
+       clear asynchronously, so the synchronizer holds 0 in reset. The bank
+       range registers are not reset, like the other header registers.
+     - Four-state run at the three levels, +test runs of each reset alone
+     - STATUS_E3
+   * - E4
+     - The synchronizer's reset value is overwritten at least 500 cycles
+       before the first FRAME_END can take it, so a mutant of it is not
+       seen at the ports.
+     - low
+     - The reset stays, so that no register of the block is unknown after
+       reset. A survivor there is listed below with this reason.
+     - Mutants on the patched RTL
+     - STATUS_E4
+   * - E5
+     - The point at which the range is taken was loose. A design that copies
+       the live range into the bank when the list starts (about E + 276)
+       gives the wrong bit when the range switches at E + 16.
+     - low
+     - The number queue is defined once, and the range enters it on the
+       same edge as the counts snapshot, the edge after E.
+     - Range-switch bench with a switch soon after a FRAME_END, both ways
+     - STATUS_E5
+   * - E6
+     - Short range and the reset value are both 0, so a stuck synchronizer,
+       a bit taken late, a bit lost on the drop path or one bank left
+       unwired pass every short-range test.
+     - medium
+     - Runs in long range after each reset, frames of both ranges in both
+       banks, and a switch close after a FRAME_END.
+     - TESTS_E6
+     - STATUS_E6
+   * - E7
+     - The header layout was stated several times, the units table did not
+       name the synchronizer or the number queue's owner, a receiver cannot
+       tell release 1.0 from a short-range 1.1 header, and the earliest
+       switch after E was given as E + 8 instead of E + 16.
+     - low
+     - The interface gives the header of each release once and says that
+       bit 6 means something only where the integration knows the release.
+       The units table and section Frame range are corrected.
+     - Documents only
+     - fixed in the documents
+
 Mutant survivors
 ================
 

@@ -1,0 +1,90 @@
+# Release 1.1 ECO on the routed release 1.0 top
+
+ECO := $(BUILD)/eco1
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb tests model
+
+.PHONY: eco-sources
+
+# Copy the released sources and apply the patches, in name order
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tests/*.sv model/*.py)
+	@test -n "$(ECO_PATCHES)" || { echo "eco-sources: FAIL (no patch in eco/)"; exit 1; }
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(abspath $(ECO_PATCHES)); do \
+	  echo "eco-sources: applying $$(basename $$patch)"; \
+	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $$patch || \
+	    { echo "eco-sources: FAIL ($$(basename $$patch) does not apply)"; exit 1; }; \
+	done
+	sha256sum $(ECO_PATCHES) > $@
+
+eco-sources: $(ECO_SRC)/applied
+
+# Patched top RTL without the tile, synthesized as release 1.0's top is
+ECO_TOP_RTL := $(patsubst $(TOP_REPO)/rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+ECO_NETLIST := $(ECO)/synth/hmg_top.v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): export SYNTH_KEEP_HIERARCHY = hmg_frame_decoder hmg_bcast_pipe hmg_list_fifo hmg_top_merge \
+  hmg_peak_picker hmg_frame_buffer hmg_readout
+$(ECO_NETLIST): $(ECO_SRC)/applied $(TOP_SDC) | top-tool-hooks top-tile-views
+	mkdir -p $(dir $@)
+	$(call synth_netlist,hmg_top,$(ECO_TOP_RTL),$(TOP_SDC),$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),$@)
+
+# Connectivity of the new netlist and of the routed release 1.0 top, and the plan that joins them
+ECO_PLAN := $(ECO)/plan
+ECO_BASE := $(TOP_RESULTS)/6_final.odb
+ECO_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/hmg_top/eco1
+ECO_LOGS := $(ECO)/logs
+ECO_DUMP_LEFS := $(TOP_SYNTH_LEFS)
+ECO_DUMP_LIBS := $(TOP_SYNTH_LIBS)
+
+$(ECO_PLAN)/new.tsv: $(ECO_NETLIST) flow/eco/dump_netlist.tcl
+	@mkdir -p $(ECO_PLAN) $(ECO_LOGS)
+	ECO_DUMP_LEFS="$(ECO_DUMP_LEFS)" ECO_DUMP_LIBS="$(ECO_DUMP_LIBS)" ECO_DUMP_NETLIST=$(abspath $<) \
+	  ECO_DUMP_OUT=$(abspath $@) $(PNR_BATCH) flow/eco/dump_netlist.tcl > $(ECO_LOGS)/dump_new.log 2>&1
+
+$(ECO_PLAN)/old.tsv: $(ECO_BASE) flow/eco/dump_netlist.tcl
+	@test -f $(ECO_BASE) || { echo "eco: FAIL (missing $(ECO_BASE), run make gds-top first)"; exit 1; }
+	@mkdir -p $(ECO_PLAN) $(ECO_LOGS)
+	ECO_DUMP_ODB=$(ECO_BASE) ECO_DUMP_OUT=$(abspath $@) $(PNR_BATCH) flow/eco/dump_netlist.tcl > $(ECO_LOGS)/dump_old.log 2>&1
+
+$(ECO_PLAN)/edits.tcl: $(ECO_PLAN)/new.tsv $(ECO_PLAN)/old.tsv flow/eco/plan_eco.py
+	@mkdir -p $(ECO_LOGS)
+	$(PYTHON) flow/eco/plan_eco.py --new $(ECO_PLAN)/new.tsv --old $(ECO_PLAN)/old.tsv --tcl $@ \
+	  --report $(ECO_PLAN)/plan.tsv | tee $(ECO_LOGS)/plan.log
+
+.PHONY: eco-plan eco-top
+eco-plan: $(ECO_PLAN)/edits.tcl
+
+# Edit, legalize and route the routed top, then the flow's final report and GDS on the result
+eco-top: $(ECO)/final.odb
+
+$(ECO)/final.odb: $(ECO_PLAN)/edits.tcl flow/eco/eco_top.tcl | top-tool-hooks
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(abspath flow/eco/eco_top.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_INPUT_ODB=$(ECO_BASE) ECO_EDITS=$(abspath $(ECO_PLAN)/edits.tcl) \
+	  ECO_REROUTED=$(abspath $(ECO_LOGS)/rerouted.txt) > $(ECO_LOGS)/eco.log 2>&1 || \
+	  { tail -n 20 $(ECO_LOGS)/eco.log; echo "eco: FAIL (see $(ECO_LOGS)/eco.log)"; exit 1; }
+	grep "^ECO" $(ECO_LOGS)/eco.log
+	$(TOP_FLOW) FLOW_VARIANT=eco1 do-6_report do-gds > $(ECO_LOGS)/finish.log 2>&1 || \
+	  { tail -n 20 $(ECO_LOGS)/finish.log; echo "eco: FAIL (see $(ECO_LOGS)/finish.log)"; exit 1; }
+	TOP_ODB=$(ECO_RESULTS)/6_final.odb TOP_DEF=$(abspath $(ECO)/hmg_top_eco1.def) \
+	  $(PNR_BATCH) $(TOP_DIR)/write_def.tcl > $(ECO_LOGS)/def.log 2>&1
+	cp $(ECO_RESULTS)/6_final.gds $(ECO)/hmg_top_eco1.gds
+	$(call eco_stitch_log)
+	cp $(ECO_RESULTS)/6_final.odb $@
+
+# Chain lengths of the ECO netlist: release 1.0's, plus the registers that the plan stitched into the core chain
+define eco_stitch_log
+	@added=$$(grep -c "^chain" $(ECO_PLAN)/plan.tsv); \
+	sed -n 's/^Scan stitch: chain \([01]\) .*/&/p' $(TOP_BUILD)/logs/ihp-sg13g2/hmg_top/base/3_3_place_gp.log | \
+	  awk -v added=$$added '/chain 0 /{ $$(NF-3) = $$(NF-3) + added } { print }' > $(ECO_LOGS)/eco_stitch.log
+	@cat $(ECO_LOGS)/eco_stitch.log
+endef

@@ -40,6 +40,12 @@ names = ["u_clk.u_mux_range.u_en0", "u_clk.u_mux_range.u_en1", "u_clk.u_mux_core
 what = "latch"
 reason = "each side's enable is a latch open while its own clock is low, so the gated clock never sees a shortened phase"
 
+# Range register of each bank, read on rd_clk only while the bank is offered
+[[crossing]]
+scheme = "qualified"
+from = ["u_fb.header_range"]
+reason = "written with the rest of the bank's header before the bank is offered and held until the readout releases it; the readout takes it only on a word issue, which needs the offer through its synchronizer"
+
 # Range select into the core domain for the header word
 [[crossing]]
 scheme = "synchroniser"
@@ -51,4 +57,31 @@ reason = "range select from the receiver, taken on the core clock through two fl
 [frozen]
 start = "build/top/hmg_top_6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a functional ECO on the signed-off release 1.0 top; only the cells of the new cones are added"
+except = ["u_rd._1926_", "u_rd._1929_", "u_rd._1930_", "u_rd._1931_", "u_rd._1932_", "u_rd._1933_", "u_rd._1934_",
+          "u_range_sync.meta$_DFF_PN0_", "u_range_sync.q$_DFF_PN0_", "u_dec.frame_range$_DFF_P_",
+          "u_fb.number_first[36]$_DFFE_PP_", "u_fb.number_second[36]$_DFFE_PP_", "u_fb.list_range$_DFFE_PP_",
+          "u_fb.header_range[0]$_DFFE_PP_", "u_fb.header_range[1]$_DFFE_PP_"]
+reason = "release 1.1 is a functional ECO on the signed-off release 1.0 top: the seven readout gates that fed a constant header bit 6 drive nothing after it and are removed, and the eight new registers join the core tree as leaves"
+
+# The ECO's own targets, from its plan (build/eco1/plan/plan.tsv) before the layout was edited: 94 cells to add
+# (8 registers, 84 cone cells, 2 buffers that keep two old nets within the fanout limit), 7 to remove, 187 nets whose
+# pins change, no old cell moved or resized. Six cells are allowed for antenna diodes beyond the plan.
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_removed"
+max = 7
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 187

@@ -179,7 +179,12 @@ def collect_cone(new, endpoints, known=frozenset()):
 
 
 def buffer_tree(old, net):
-    """Nets that carry the same value as net through buffers, net first."""
+    """Nets that carry the same value as net through buffers, from the root of its buffer tree."""
+    for _ in range(64):
+        driver = old.driver.get(net)
+        if driver is None or driver[0] == "port" or not BUFFER.match(old.cells[driver[0]]["master"]):
+            break
+        net = old.pins[driver[0]]["A"]
     tree = [net]
     index = 0
     while index < len(tree):
@@ -322,6 +327,24 @@ def main():
             if points:
                 place[inst] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
+    # Move a cell planned over a macro to the nearest side of it, where rows are
+    halo = 6000
+    boxes = []
+    for inst, cell in old.cells.items():
+        if MACRO.match(cell["master"]):
+            x, y = cell["x"], cell["y"]
+            width, height = cell["width"], cell["height"]
+            if cell["orient"] in ("R90", "R270", "MX90", "MY90"):
+                width, height = height, width
+            boxes.append((x - halo, y - halo, x + width + halo, y + height + halo))
+    for inst in new_cells:
+        x, y = place[inst]
+        for left, bottom, right, top in boxes:
+            if left < x < right and bottom < y < top:
+                x, y = min(((left, y), (right, y), (x, bottom), (x, top)), key=lambda point: math.dist(point, (x, y)))
+                place[inst] = (x, y)
+                break
+
     # Pick, for each source, the buffer-tree net nearest to each new load, sparing full nets
     fanout = {net: len(old.loads[net]) for net in old.loads}
     def nearest_net(tree, point):
@@ -381,6 +404,9 @@ def main():
     def old_net_ref(name):
         return f"[$block findNet {tcl(name)}]"
 
+    # New loads on each old net, with the reference and place of each pin
+    new_loads = defaultdict(list)
+
     # Create the new cells at their planned places
     lines.append("# Create the new registers and cone cells")
     scan_added = []
@@ -406,6 +432,7 @@ def main():
             if pin == "CLK" and inst in added:
                 chosen = nearest_net(core_leaves, point)
                 lines.append(f"[$eco_cell({key[inst]}) findITerm CLK] connect {old_net_ref(chosen)}")
+                new_loads[chosen].append((f"$eco_cell({key[inst]})", "CLK", point))
                 report.append(f"clock\t{cell_name[inst]}\t{chosen}")
             elif net in net_name:
                 lines.append(f"[$eco_cell({key[inst]}) findITerm {pin}] connect {net_ref(net_name[net])}")
@@ -423,6 +450,7 @@ def main():
             elif net in source_tree:
                 chosen = nearest_net(source_tree[net], point)
                 lines.append(f"[$eco_cell({key[inst]}) findITerm {pin}] connect {old_net_ref(chosen)}")
+                new_loads[chosen].append((f"$eco_cell({key[inst]})", pin, point))
             else:
                 sys.exit(f"plan: FAIL (pin {inst}/{pin} on net {net} has no source)")
 
@@ -470,9 +498,41 @@ def main():
         lines.append(f"[$eco_cell({key[inst]}) findITerm SCD] connect {old_net_ref(scan_net)}")
         q_net = new.pins[inst]["Q"]
         lines.append(f"[[$block findInst {tcl(following)}] findITerm SCD] connect {net_ref(net_name[q_net])}")
-        lines.append(f"[$eco_cell({key[inst]}) findITerm SCE] connect {old_net_ref(nearest_net(buffer_tree(old, enable_net), point))}")
+        enable = nearest_net(buffer_tree(old, enable_net), point)
+        lines.append(f"[$eco_cell({key[inst]}) findITerm SCE] connect {old_net_ref(enable)}")
+        new_loads[enable].append((f"$eco_cell({key[inst]})", "SCE", point))
         chained.add(previous)
         report.append(f"chain\t{inst}\tafter {previous}\tbefore {following}")
+
+    # Split every old net that the new loads take over the fanout limit: a buffer takes the new loads and the
+    # old loads nearest to them
+    lines.append("")
+    lines.append("# Buffer the old nets that the new loads take over the fanout limit")
+    buffers = 0
+    for net, loads in sorted(new_loads.items()):
+        old_loads = [load for load in old.loads[net] if load[0] != "port"]
+        total = len(old_loads) + len(loads)
+        if total <= MAX_FANOUT:
+            continue
+        moved = total - MAX_FANOUT + 1
+        centre_x = sum(point[0] for _, _, point in loads) / len(loads)
+        centre_y = sum(point[1] for _, _, point in loads) / len(loads)
+        taken = [(ref, pin) for ref, pin, _ in loads][:moved]
+        nearest = sorted(old_loads, key=lambda load: math.dist((old.cells[load[0]]["x"], old.cells[load[0]]["y"]),
+                                                               (centre_x, centre_y)))
+        taken += [(f"[$block findInst {tcl(inst)}]", pin) for inst, pin in nearest[:moved - len(taken)]]
+        buffer = f"{PREFIX}_buffer{buffers}"
+        buffer_net = f"{PREFIX}_buffernet{buffers}"
+        buffers += 1
+        lines.append(f"set eco_cell({buffer}) [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] {tcl(buffer)}]")
+        lines.append(f"$eco_cell({buffer}) setLocation {int(centre_x)} {int(centre_y)}")
+        lines.append(f"$eco_cell({buffer}) setPlacementStatus PLACED")
+        for ref, pin in taken:
+            lines.append(f"[{ref} findITerm {pin}] disconnect")
+            lines.append(f"[{ref} findITerm {pin}] connect {net_ref(buffer_net)}")
+        lines.append(f"[$eco_cell({buffer}) findITerm A] connect {old_net_ref(net)}")
+        lines.append(f"[$eco_cell({buffer}) findITerm X] connect {net_ref(buffer_net)}")
+        report.append(f"add\t{buffer}\tsg13g2_buf_2\tbuffer of {net}, {len(taken)} loads\t{int(centre_x)}\t{int(centre_y)}")
 
     # Remove the old cells that now drive nothing
     removed = []
@@ -502,17 +562,31 @@ def main():
     for inst in removed:
         lines.append(f"odb::dbInst_destroy [$block findInst {tcl(inst)}]")
         report.append(f"remove\t{inst}")
+    for inst in removed:
+        for pin, net in old.pins[inst].items():
+            if old.direction[(inst, pin)] == "OUTPUT" and not old.loads[net] and net not in old.driver:
+                lines.append(f"odb::dbNet_destroy [$block findNet {tcl(net)}]")
+
+    # Count the nets whose pins change: every new net and every old net named in a connect or disconnect
+    touched = set(created_nets)
+    for line in lines:
+        touched.update(re.findall(r"findNet \{([^}]*)\}", line))
+    touched.update(old.pins[inst].get(pin) for inst, pin in endpoints if inst not in added and old.pins[inst].get(pin))
+    for inst in removed:
+        touched.update(net for net in old.pins.get(inst, {}).values())
 
     lines.append("")
-    lines.append(f"puts \"ECO edits: {len(new_cells) + tie_count} cells added, {len(removed)} removed, "
+    lines.append(f"puts \"ECO edits: {len(new_cells) + tie_count + buffers} cells added, {len(removed)} removed, "
                  f"{sum(1 for inst, _ in endpoints if inst not in added)} endpoints moved, {len(scan_added)} registers stitched\"")
     with open(args.tcl, "w") as out:
         out.write("\n".join(lines) + "\n")
     with open(args.report, "w") as out:
-        out.write(f"# new registers {len(added)}, cone cells {len(cone)}, ties {tie_count}, removed {len(removed)}\n")
+        out.write(f"# new registers {len(added)}, cone cells {len(cone)}, ties {tie_count}, buffers {buffers}, "
+                  f"removed {len(removed)}, nets touched {len(touched)}\n")
         out.write("\n".join(report) + "\n")
-    progress(f"wrote {args.tcl}: {len(new_cells) + tie_count} cells to add ({len(added)} registers, "
-             f"{len(cone)} cone cells, {tie_count} ties), {len(removed)} to remove, {len(scan_added)} to stitch")
+    progress(f"wrote {args.tcl}: {len(new_cells) + tie_count + buffers} cells to add ({len(added)} registers, "
+             f"{len(cone)} cone cells, {tie_count} ties, {buffers} buffers), {len(removed)} to remove, "
+             f"{len(scan_added)} to stitch, {len(touched)} nets touched")
 
 
 if __name__ == "__main__":

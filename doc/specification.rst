@@ -1187,3 +1187,61 @@ its edges. Every scan_out bit passes through an AND with scan_mode, so it is
 low outside test and never shows a register's power-up state; the top's own
 chains 0 and 1 are tied low in the RTL until they are stitched, and the
 stitching puts the same AND at their ends.
+
+Release 1.1 ECO
+===============
+
+Release 1.1 is built as a functional ECO on the routed and signed-off top of
+release 1.0 (top run 13), so the floorplan, the placement of every existing
+cell, the clock tree and the pins stay as they are. The tile is not touched,
+and the top merges tile run 9's views and GDS as release 1.0 does.
+
+The ECO stage (``make eco-top``) runs these steps:
+
+#. Apply the patches in ``eco/`` to a copy of the sources and synthesize the
+   patched top with release 1.0's synthesis settings.
+#. Compare the new netlist with the routed database. Registers and macros are
+   matched by name. Every new register, and every register or macro pin whose
+   fan-in cone reads a new register, is a changed endpoint.
+#. Copy the fan-in cones of the changed endpoints from the new netlist into
+   the database. A cone stops at a register, a macro, a port, or a net whose
+   logic the database already holds, compared by structure through buffers,
+   inverter pairs and cell sizes. Cells that then drive nothing are removed.
+#. Place each new cell at the mean place of the cells that it connects to,
+   moved off any macro, and legalize only the new cells.
+#. Route the nets whose pins changed, incrementally, then fill, write the
+   GDS and extract.
+
+For this change the plan gives 8 registers, 85 cone cells and 2 buffers, and
+removes the 7 readout gates that fed the constant header bit 6 of release
+1.0. Only one register of release 1.0 changes its input: the readout's first
+stage of rd_data bit 6 (u_rd/s1_word[6]), whose word mux now selects the
+bank's range register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Rule
+   * - Clock
+     - Each new register joins the nearest leaf net of the core tree whose
+       fanout is under 8. No tree cell is added or moved.
+   * - Scan
+     - The new registers are scan flops of chain 0. Each goes after the
+       chain-0 flop nearest to it, so chain 0 grows from 3,027 to 3,035
+       flops. Its scan enable comes from the nearest scan-enable net.
+   * - Fanout
+     - An old net that the new loads would take over 8 loads gets a buffer
+       for the new loads and the old loads nearest them.
+   * - range_sel
+     - The new synchronizer is one more endpoint of range_sel. The existing
+       bound of one hclk_a or hclk_b period from range_sel and its hold
+       false path cover it, so the constraints do not change.
+   * - Crossing
+     - The bank range registers cross to rd_clk like the other header
+       registers, held while the bank is offered.
+   * - Sign-off
+     - signoff/hmg_top_eco1.toml includes the locked top limits, has a
+       [frozen] table whose start is release 1.0's final top, and carries the
+       ECO's own targets from the plan.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Whole sign-off of both levels
+# Whole sign-off of the tile, the release 1.0 top and the release 1.1 ECO top
 
 set -u
 cd "$(dirname "$0")/.."
@@ -9,7 +9,8 @@ LOGS=$OUT/logs
 SUMMARY=$OUT/summary.txt
 SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
 TILE_JOBS=${TILE_JOBS:-6}
-TOP_JOBS=${TOP_JOBS:-8}
+TOP_JOBS=${TOP_JOBS:-5}
+ECO_JOBS=${ECO_JOBS:-5}
 TILE_DRC_JOBS=${TILE_DRC_JOBS:-2}
 TOP_DRC_JOBS=${TOP_DRC_JOBS:-6}
 rm -rf "$OUT"
@@ -98,27 +99,35 @@ extra_rules_config() {
 progress "make signoff at $commit, logs in $LOGS"
 : > "$OUT/verdicts.txt"
 
-# Build the tile with its views and timing, then the top with its parasitics
+# Build the tile with its views and timing, the top with its parasitics, then the ECO on the top
 run_target build-tile gds-tile abstract-tile timing-tile
 if passed_step build-tile; then
   run_target build-top gds-top extract-top
 else
   verdict build-top FAIL "(not run: the tile did not build)"
 fi
+if passed_step build-top; then
+  run_target build-eco eco-sources eco-top eco-extract
+else
+  verdict build-eco FAIL "(not run: the top did not build)"
+fi
 built=no
-passed_step build-top && built=yes
+passed_step build-eco && built=yes
 
 if [ $built = yes ]; then
-  # Sign off the tile, then the top, whose levels check reads the tile's run
+  # Sign off the tile, then both tops side by side, whose levels check reads the tile's run
   (
     run_signoff signoff-hmg_tile signoff/hmg_tile.toml build/signoff/hmg_tile -j "$TILE_JOBS" $SIGNOFF_FLAGS
-    run_signoff signoff-hmg_top signoff/hmg_top.toml build/signoff/hmg_top -j "$TOP_JOBS" $SIGNOFF_FLAGS
+    run_signoff signoff-hmg_top signoff/hmg_top.toml build/signoff/hmg_top -j "$TOP_JOBS" $SIGNOFF_FLAGS &
+    run_signoff signoff-hmg_top_eco1 signoff/hmg_top_eco1.toml build/signoff/hmg_top_eco1 -j "$ECO_JOBS" $SIGNOFF_FLAGS &
+    wait
   ) &
   levels=$!
 
-  # Check both final layouts with the kit's extra DRC rules, which the configurations leave out
+  # Check the tile and the ECO top with the kit's extra DRC rules, which the configurations leave out. The release
+  # 1.0 top is the same layout that passed them at release 1.0, and its sign-off run above checks the usual rules.
   extra=()
-  for level in hmg_tile hmg_top; do
+  for level in hmg_tile hmg_top_eco1; do
     jobs=$TILE_DRC_JOBS
     [ $level = hmg_top ] && jobs=$TOP_DRC_JOBS
     copy=$OUT/extra_rules_$level.toml
@@ -130,42 +139,43 @@ if [ $built = yes ]; then
     fi
   done
 
-  # Simulate the netlists: scan shift, power-up shift, four-state and range switch
+  # Simulate the tile's chains, and the ECO top at three levels: power-up shift, four-state and range switch
   (
     run_target scan-tile scan-tile
     for level in rtl mixed gate; do
-      run_target powerup-scan-$level powerup-scan-$level
-      run_target four-state-$level four-state-$level
-      run_target mode-switch-$level mode-switch-$level
+      run_target eco-powerup-scan-$level eco-powerup-scan-$level
+      run_target eco-four-state-$level eco-four-state-$level
+      run_target eco-mode-switch-$level eco-mode-switch-$level
     done
   ) &
   benches=$!
 
-  # Run the stricter antenna deck on both final layouts
+  # Run the stricter antenna deck on the tile and the ECO top
   (
     run_target antenna-strict-tile antenna-strict-tile
-    run_target antenna-strict-top antenna-strict-top
+    run_target antenna-strict-eco eco-antenna-strict
   ) &
   antennas=$!
 
-  # Time the flat hierarchy and judge the clock trees and the floorplan
-  run_target flat-timing flat-timing-top
-  run_target clock-report clock-report-top
-  run_target clock-trees clock-trees
+  # Time the ECO top's flat hierarchy and judge its clock trees and floorplan
+  run_target eco-flat-timing eco-flat-timing
+  run_target eco-clock-report eco-clock-report
+  run_target eco-clock-trees eco-clock-trees
   run_target utilization-tile utilization-tile
-  run_target channels-top channels-top
-  run_target cut-tracks cut-tracks
-  run_target check-floorplan check-floorplan
+  run_target eco-channels eco-channels
+  run_target eco-cut-tracks eco-cut-tracks
+  run_target eco-check-floorplan eco-check-floorplan
 
   wait $benches
   wait $antennas
   wait "${extra[@]}"
   wait $levels
 else
-  for name in signoff-hmg_tile signoff-hmg_top extra-drc-hmg_tile extra-drc-hmg_top scan-tile \
-    powerup-scan-rtl four-state-rtl mode-switch-rtl powerup-scan-mixed four-state-mixed mode-switch-mixed \
-    powerup-scan-gate four-state-gate mode-switch-gate antenna-strict-tile antenna-strict-top flat-timing clock-report clock-trees utilization-tile \
-    channels-top cut-tracks check-floorplan; do
+  for name in signoff-hmg_tile signoff-hmg_top signoff-hmg_top_eco1 extra-drc-hmg_tile extra-drc-hmg_top_eco1 \
+    scan-tile eco-powerup-scan-rtl eco-four-state-rtl eco-mode-switch-rtl eco-powerup-scan-mixed eco-four-state-mixed \
+    eco-mode-switch-mixed eco-powerup-scan-gate eco-four-state-gate eco-mode-switch-gate antenna-strict-tile \
+    antenna-strict-eco eco-flat-timing eco-clock-report eco-clock-trees utilization-tile eco-channels eco-cut-tracks \
+    eco-check-floorplan; do
     verdict "$name" FAIL "(not run: the layouts did not build)"
   done
 fi

@@ -88,3 +88,14 @@ define eco_stitch_log
 	  awk -v added=$$added '/chain 0 /{ $$(NF-3) = $$(NF-3) + added } { print }' > $(ECO_LOGS)/eco_stitch.log
 	@cat $(ECO_LOGS)/eco_stitch.log
 endef
+
+# The top's judging targets, pointed at the ECO layout
+ECO_TOP_VARS := TOP_FINAL_DEF=$(abspath $(ECO))/hmg_top_eco1.def TOP_PLACED_DEF=$(abspath $(ECO))/hmg_top_eco1.def \
+  TOP_FINAL_V=$(ECO_RESULTS)/6_final.v TOP_SPEF=$(abspath $(ECO))/hmg_top_eco1.spef TOP_FLAT=$(abspath $(ECO))/flat \
+  TOP_CLOCK_TABLE=runs/clock_trees_eco1.rst
+
+.PHONY: eco-extract eco-flat-timing eco-clock-report eco-clock-trees eco-channels eco-cut-tracks eco-check-floorplan
+eco-extract eco-flat-timing eco-clock-report eco-clock-trees eco-channels eco-cut-tracks eco-check-floorplan: \
+  eco-%: $(ECO)/final.odb
+	$(MAKE) --no-print-directory $(patsubst extract,extract-top,$(patsubst flat-timing,flat-timing-top,$(patsubst \
+	  clock-report,clock-report-top,$(patsubst channels,channels-top,$*)))) $(ECO_TOP_VARS)

@@ -6,6 +6,14 @@ TOP_BUILD := $(TOP_REPO)/build/top
 TOP_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/hmg_top/base
 TOP_NETLIST := $(TOP_BUILD)/synth/hmg_top.v
 TOP_SDC ?= $(TOP_REPO)/constraints/hmg_top_short_range.sdc
+
+# Layout files that the judging targets read, which the ECO points at its own
+TOP_FINAL_DEF ?= $(TOP_BUILD)/hmg_top_6_final.def
+TOP_PLACED_DEF ?= $(TOP_BUILD)/hmg_top_placed.def
+TOP_FINAL_V ?= $(TOP_RESULTS)/6_final.v
+TOP_SPEF ?= $(TOP_BUILD)/hmg_top.spef
+TOP_FLAT ?= $(TOP_BUILD)/flat
+TOP_CLOCK_TABLE ?= runs/clock_trees.rst
 TOP_LONG_SDC ?= $(TOP_REPO)/constraints/hmg_top_long_range.sdc
 
 # Top RTL without the tile, which the top reads as a hardened cell
@@ -119,27 +127,26 @@ top-picture:
 	  TOP_PICTURE=$(TOP_BUILD)/pictures/hmg_top_placed.png openroad -threads 4 -exit $(TOP_DIR)/picture.tcl
 
 cut-tracks:
-	python3 $(TOP_REPO)/scripts/cut_tracks.py $(TOP_BUILD)/hmg_top_placed.def $(TOP_SYNTH_LEFS) | tee $(TOP_BUILD)/reports/cut_tracks.txt
+	python3 $(TOP_REPO)/scripts/cut_tracks.py $(TOP_PLACED_DEF) $(TOP_SYNTH_LEFS) | tee $(TOP_BUILD)/reports/cut_tracks.txt
 
 # Widths of the plain channels between the routed top's tiles
 channels-top:
-	$(PYTHON) $(TOP_REPO)/scripts/channels.py $(TOP_BUILD)/hmg_top_6_final.def $(TOP_LAYOUT_LEFS)
+	$(PYTHON) $(TOP_REPO)/scripts/channels.py $(TOP_FINAL_DEF) $(TOP_LAYOUT_LEFS)
 
 # Hold the placed top and tile to the floorplan and scan targets
 check-floorplan:
-	python3 $(TOP_REPO)/scripts/check_floorplan.py --top-def $(TOP_BUILD)/hmg_top_placed.def \
+	python3 $(TOP_REPO)/scripts/check_floorplan.py --top-def $(TOP_PLACED_DEF) \
 	  --tile-def $(TOP_REPO)/build/tile/global_place.def $(foreach lef,$(TOP_SYNTH_LEFS),--lef $(lef)) \
 	  --lef $(TOP_SRAM)/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
 	  --top-config $(TOP_DIR)/config.mk --tile-config $(TOP_REPO)/flow/tile/config.mk
 
 # Parasitics of the final top
-TOP_FLAT := $(TOP_BUILD)/flat
-extract-top: $(TOP_BUILD)/hmg_top.spef
+extract-top: $(TOP_SPEF)
 
 TOP_LAYOUT_LEFS := $(TOP_SYNTH_LEFS) $(TOP_SRAM)/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
-$(TOP_BUILD)/hmg_top.spef: $(TOP_BUILD)/hmg_top_6_final.def
+$(TOP_SPEF): $(TOP_FINAL_DEF)
 	LAYOUT_LEFS="$(TOP_LAYOUT_LEFS)" LAYOUT_DEF=$< LAYOUT_SPEF=$@ \
-	  $(PNR_EXE) -threads 4 -no_init -exit $(TOP_REPO)/scripts/extract_layout.tcl > $(TOP_BUILD)/logs/extract.log 2>&1
+	  $(PNR_EXE) -threads 4 -no_init -exit $(TOP_REPO)/scripts/extract_layout.tcl > $@.log 2>&1
 
 # Flat timing of every mode at both corners, one session each, with the clock report
 FLAT_LIBS_slow := $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -158,7 +165,7 @@ define flat_timing
 echo "Flat timing $(1) at the $(2) corner"; \
 FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CAP_SCALE=$(TOP_CAP_SCALE_$(2)) \
   FLAT_SDC=$(TOP_REPO)/constraints/hmg_top_$(1).sdc FLAT_OUT=$(TOP_FLAT) \
-  FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_BUILD)/hmg_top.spef \
+  FLAT_TOP_NETLIST=$(TOP_FINAL_V) FLAT_TOP_SPEF=$(TOP_SPEF) \
   FLAT_TILE_NETLIST=$(abspath $(TILE_RESULTS))/6_final.v FLAT_TILE_SPEF=$(abspath $(TILE))/final.spef \
   $(PNR_EXE) -threads 4 -no_init -exit $(TOP_REPO)/scripts/flat_timing.tcl > $(TOP_FLAT)/$(1)_$(2).txt 2>&1;
 endef
@@ -166,7 +173,7 @@ endef
 TOP_FLAT_REPORTS := $(foreach mode,$(TOP_FLAT_MODES),\
   $(foreach corner,$(TOP_FLAT_CORNERS),$(TOP_FLAT)/$(mode)_$(corner).txt))
 
-flat-timing-top: $(TOP_BUILD)/hmg_top.spef
+flat-timing-top: $(TOP_SPEF)
 	@test -f $(TILE)/final.spef || { echo "top: no tile parasitics in $(TILE)/final.spef"; exit 1; }
 	@mkdir -p $(TOP_FLAT)
 	@$(foreach mode,$(TOP_FLAT_MODES),$(foreach corner,$(TOP_FLAT_CORNERS),$(call flat_timing,$(mode),$(corner))))
@@ -181,4 +188,4 @@ clock-report-top:
 # Tabulate the clock trees of the last flat timing for the hand-off
 clock-trees:
 	cd $(TOP_REPO) && $(PYTHON) scripts/clock_limits.py $(TOP_FLAT)/clock_report.txt \
-	  --source build/top/flat/clock_report.txt --table runs/clock_trees.rst
+	  --source $(patsubst $(TOP_REPO)/%,%,$(TOP_FLAT))/clock_report.txt --table $(TOP_CLOCK_TABLE)

@@ -252,6 +252,9 @@ signoff:
 # Hand-off views of both levels
 include flow/handoff.mk
 
+# Release 1.1 ECO
+include flow/eco/eco.mk
+
 # Stricter antenna deck at the partition edges, written from the kit's at run time
 ANTENNA := $(BUILD)/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks

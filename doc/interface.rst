@@ -372,7 +372,8 @@ word between them, and frames are sent in the order in which they ended.
    * - Word
      - Bits
    * - 0 header
-     - [31:28] 0xA, [27:16] frame number, [15:7] N (0 to 256), [6:0] 0
+     - [31:28] 0xA, [27:16] frame number, [15:7] N (0 to 256), [6] range
+       (release 1.1), [5:0] 0
    * - 1 counts
      - [31:24] short-frame count, [23:16] overflow count, [15:8] error count,
        [7:0] 0
@@ -386,6 +387,26 @@ The list holds every merged bin whose sum is not 0. The counts word carries
 the counters as they stood at the frame's accepted FRAME_END, so a frame
 dropped for lack of a bank shows in the counts word of a later frame.
 With rd_ready high the readout sends one word per rd_clk cycle.
+
+The header word differs between releases only in bit [6]:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Release
+     - Header word
+   * - 1.0
+     - [31:28] 0xA, [27:16] frame number, [15:7] N, [6:0] 0 in both ranges.
+   * - 1.1
+     - [31:28] 0xA, [27:16] frame number, [15:7] N, [6] 0 for a frame taken
+       in short range and 1 for one taken in long range, [5:0] 0.
+
+In release 1.1 the range is that of the frame window, whatever range_sel
+reads while the frame is merged or waits in a bank. The first frame after
+rst_n or power-up carries the range in which it was taken, as does the first
+frame sent after rd_rst_n alone. The Foxtrot-HMG specification, section Frame
+range, gives the point at which the range is taken.
 
 Resets
 ======

@@ -43,6 +43,13 @@ Changes since the freeze:
   four-state run found scan_out unknown after reset at the mixed and netlist
   levels (a tile's chain ends on an unreset register).
 
+Release 1.0 is commit ``ec3a6c4``. Its RTL stays in ``rtl/`` as released, and
+make still rebuilds both of its layouts from it. Release 1.1 adds the frame's
+range to the header word (see Frame range). Its RTL, reference model and
+testbench changes are patches in ``eco/``, which make applies to a copy under
+``build/``, and its top layout is a functional ECO on the routed release 1.0
+top (see Release 1.1 ECO). The tile is the same in both releases.
+
 Units
 =====
 
@@ -443,7 +450,7 @@ word moves, except at rd_rst_n.
    * - Word
      - Bits
    * - 0 header
-     - [31:28] 0xA, [27:16] frame number, [15:7] N, [6:0] 0
+     - [31:28] 0xA, [27:16] frame number, [15:7] N, [6] range, [5:0] 0
    * - 1 counts
      - [31:24] short-frame count, [23:16] overflow count, [15:8] error count,
        [7:0] 0
@@ -459,6 +466,59 @@ it into the bank's counts register when the frame's list starts. A frame
 dropped for lack of a bank therefore shows in the counts word of a later
 frame. The readout sends one word per rd_clk cycle while rd_ready is
 high.
+
+Frame range
+-----------
+
+A frame leaves the readout long after it was taken, and the range can change
+in any frame gap, so the header word carries the range in which the frame was
+taken: bit [6] is 0 for short range (bins of hclk_a cycles, 100 per laser
+period) and 1 for long range (bins of hclk_b cycles, 200 per laser period).
+This bit is new in release 1.1. Release 1.0 reads 0 in bit [6] in both
+ranges.
+
+range_sel is asynchronous to the core clock, so a two-flop synchronizer
+(hmg_sync, instance u_range_sync of hmg_top) brings it into the core domain
+on the core clock. It is reset to 0 by the top's core reset, the same reset
+as the decoder's. The decoder registers the synchronizer's output every cycle
+beside the frame number, so at the cycle after an accepted FRAME_END (cycle
+E) it holds range_sel as it stood about two core cycles before E. From there
+the range travels with the frame number and the counts snapshot through the
+number queue into the bank's header register.
+
+range_sel changes only in the frame gap, and the receiver keeps fs_valid low
+from 8 cycles of the old clock before a change and for 17 cycles of the new
+clock after it (see Range switch). The FRAME_END word of a frame is therefore
+taken at least 8 cycles before the next change, and its FRAME_START at least
+17 cycles after the last one. The two-flop synchronizer has settled on the
+frame's range long before E and still shows it at E, so the bit is the range
+of every cycle of the frame window. A switch in the gap after E does not
+change the bit of a frame whose list is still being merged or is waiting in a
+bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Bit [6] of the header word
+   * - Frame taken in short range
+     - 0
+   * - Frame taken in long range
+     - 1
+   * - First frame after rst_n (power-up included)
+     - The range of that frame. The synchronizer holds 0 during the reset
+       and follows range_sel within two core cycles after the core logic
+       leaves reset, and a FRAME_START is accepted no earlier than 272
+       cycles later.
+   * - First frame sent after rd_rst_n alone
+     - The range in which that frame was taken. rd_rst_n does not reach the
+       synchronizer or the number queue.
+   * - Scan mode
+     - Carries no meaning. The synchronizer and every register on the
+       range's path are scan flops of chain 0 and shift with it. scan_mode
+       changes only with both resets asserted, so the first frame after
+       test carries its true range.
 
 Resets
 ======

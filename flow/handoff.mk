@@ -32,8 +32,12 @@ HANDOFF_TOP_LIBS_slow := $(word 1,$(TILE_LIBS_slow)) $(HANDOFF_FB_SRAM)_slow_1p0
 HANDOFF_TOP_LIBS_typ := $(word 1,$(TILE_LIBS_typ)) $(HANDOFF_FB_SRAM)_typ_1p20V_25C.lib
 HANDOFF_TOP_LIBS_fast := $(word 1,$(TILE_LIBS_fast)) $(HANDOFF_FB_SRAM)_fast_1p32V_m55C.lib
 
+# Timing views: the tile's one a corner, the top's one a mode and corner
+HANDOFF_LIBS_hmg_tile := $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)
+HANDOFF_LIBS_hmg_top := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib))
+
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level), \
-    .odb .def .gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib) \
+    .odb .def .gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(HANDOFF_LIBS_$(level)) \
     $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))) \
   $(addprefix $(HANDOFF)/results/,$(HANDOFF_RESULTS))
 
@@ -144,33 +148,55 @@ $(HANDOFF)/hmg_top/hmg_top.lef: $(HANDOFF_WORK)/hmg_top.sha $(HANDOFF)/hmg_top/h
 	$(HANDOFF_LEF_CHECK) --lef $(HANDOFF_WORK)/hmg_top.lef | tee $(HANDOFF_WORK)/hmg_top_lef_check.txt
 	cp $(HANDOFF_WORK)/hmg_top.lef $@
 
-# Timing model of the top at one corner, in a session of its own
-# The model is written from the short-range constraints. The top's clocks meet at glitch-free muxes, and only a
-# mode's case analysis on the mux enables leaves one clock on each tree. Short range gives the arcs of the fastest
-# functional clock, hclk_a, and those of rd_clk. The view leaves out the arcs against hclk_b (long range) and
-# scan_clk (shift), and the paths through scan_en and scan_mode, which the mode holds low. The model also drops
-# exceptions with -to, here the bounds and hold waivers between hclk_a and rd_clk, so an arc that crosses between
-# them can come out tighter than the block's own timing.
-HANDOFF_VIEW_MODE := short_range
+# Timing models of the top, one a mode and corner, each in a session of its own
+# Only a mode's case analysis on the clock-mux enables leaves one clock on each tree, so each mode has its own
+# models. The port drivers stay out, since the model would count them into every arc. The model also drops
+# exceptions with -to, here the bounds and hold waivers between the core clock and rd_clk, so an arc that crosses
+# between them can come out tighter than the block's own timing.
+# Allow 25 ps between a view and the netlist. The two delay calculators part by up to 20 ps on the scan outputs'
+# slowest nets, while a view of another corner or parasitic scale is off by more than 100 ps.
+HANDOFF_VIEW_TOLERANCE := 0.025
 
 $(HANDOFF_WORK)/view/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 
-$(HANDOFF)/hmg_top/hmg_top_%.lib: $(HANDOFF_WORK)/hmg_top.sha $(HANDOFF)/hmg_top/hmg_top_%.spef \
-    $(HANDOFF)/hmg_tile/hmg_tile_%.lib $(HANDOFF_WORK)/view/hmg_top_common.sdc \
-    $(HANDOFF_WORK)/view/hmg_top_$(HANDOFF_VIEW_MODE).sdc scripts/write_block_view.tcl
-	@mkdir -p $(@D) $(HANDOFF_LOG)
-	VIEW_LIBS="$(HANDOFF_TOP_LIBS_$*) $(abspath $(HANDOFF)/hmg_tile/hmg_tile_$*.lib)" \
-	  VIEW_ODB=$(abspath $(word 1,$(HANDOFF_LAYOUT_hmg_top))) VIEW_SPEF=$(abspath $(HANDOFF)/hmg_top/hmg_top_$*.spef) \
-	  VIEW_SDC=$(abspath $(HANDOFF_WORK)/view/hmg_top_$(HANDOFF_VIEW_MODE).sdc) VIEW_LIB=$(abspath $@) \
-	  $(PNR_BATCH) scripts/write_block_view.tcl > $(HANDOFF_LOG)/hmg_top_view_$*.log 2>&1
+# Write a model, time the same arcs on the netlist, and keep the model only when every arc agrees: mode, corner
+define handoff_top_view
+$(HANDOFF_WORK)/view/hmg_top_$(1)_$(2).lib: $(HANDOFF_WORK)/hmg_top.sha $(HANDOFF)/hmg_top/hmg_top_$(2).spef \
+    $(HANDOFF)/hmg_tile/hmg_tile_$(2).lib $(HANDOFF_WORK)/view/hmg_top_common.sdc $(HANDOFF_WORK)/view/hmg_top_$(1).sdc \
+    scripts/write_block_view.tcl
+	@mkdir -p $$(@D) $(HANDOFF_LOG)
+	VIEW_LIBS="$(HANDOFF_TOP_LIBS_$(2)) $(abspath $(HANDOFF)/hmg_tile/hmg_tile_$(2).lib)" \
+	  VIEW_ODB=$(abspath $(word 1,$(HANDOFF_LAYOUT_hmg_top))) VIEW_SPEF=$(abspath $(HANDOFF)/hmg_top/hmg_top_$(2).spef) \
+	  VIEW_SDC=$(abspath $(HANDOFF_WORK)/view/hmg_top_$(1).sdc) VIEW_LIB=$$(abspath $$@) \
+	  $(PNR_BATCH) scripts/write_block_view.tcl > $(HANDOFF_LOG)/hmg_top_view_$(1)_$(2).log 2>&1
 
-# Check that every level's views fall in delay from the slow to the fast corner
-$(HANDOFF_WORK)/views.txt: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
-    $(HANDOFF)/$(level)/$(level)_$(corner).lib)) scripts/check_block_views.py
-	$(foreach level,$(HANDOFF_LEVELS),$(PYTHON) scripts/check_block_views.py --cell $(level) \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib) | tee -a $@.new;)
+$(HANDOFF)/hmg_top/hmg_top_$(1)_$(2).lib: $(HANDOFF_WORK)/view/hmg_top_$(1)_$(2).lib $(HANDOFF)/hmg_top/hmg_top.v \
+    scripts/load_netlist.tcl scripts/view_timing.tcl scripts/check_block_view.py
+	@echo "Checking the top's view of $(1) at the $(2) corner"
+	NETLIST_LIBS="$(HANDOFF_TOP_LIBS_$(2)) $(HANDOFF)/hmg_tile/hmg_tile_$(2).lib" NETLIST_TOP=hmg_top \
+	  NETLIST_VERILOG=$(HANDOFF)/hmg_top/hmg_top.v NETLIST_SPEF=$(HANDOFF)/hmg_top/hmg_top_$(2).spef \
+	  MODE_SDC=$(HANDOFF_WORK)/view/hmg_top_$(1).sdc \
+	  $(STA) -no_init -exit -threads 1 scripts/view_timing.tcl > $(HANDOFF_WORK)/view/hmg_top_$(1)_$(2)_netlist.log 2>&1
+	$(PYTHON) scripts/check_block_view.py --cell hmg_top --view $$< --tolerance $(HANDOFF_VIEW_TOLERANCE) \
+	  --source $(HANDOFF_WORK)/view/hmg_top_$(1)_$(2)_netlist.log > $(HANDOFF_WORK)/view/hmg_top_$(1)_$(2)_check.txt || { \
+	  cat $(HANDOFF_WORK)/view/hmg_top_$(1)_$(2)_check.txt; exit 1; }
+	@grep "^Worst\|^View check" $(HANDOFF_WORK)/view/hmg_top_$(1)_$(2)_check.txt
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(mode),$(corner)))))
+
+# Check that the tile's views and each mode's views of the top fall in delay from the slow to the fast corner
+HANDOFF_VIEW_SETS := hmg_tile/hmg_tile $(foreach mode,$(HANDOFF_MODES),hmg_top/hmg_top_$(mode))
+
+$(HANDOFF_WORK)/views.txt: $(foreach set,$(HANDOFF_VIEW_SETS),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(HANDOFF)/$(set)_$(corner).lib)) scripts/check_block_views.py
+	rm -f $@.new
+	$(foreach set,$(HANDOFF_VIEW_SETS),$(PYTHON) scripts/check_block_views.py --cell $(firstword $(subst /, ,$(set))) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(set)_$(corner).lib) | tee -a $@.new;)
 	mv $@.new $@
 
 # Check that each GDS carries its macros' geometry, merged under one top cell
@@ -199,7 +225,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_WORK)/views.txt $(HANDOFF_WO
 	done > MANIFEST.txt.new
 	mv $(HANDOFF)/MANIFEST.txt.new $@
 
-# Show that the abstract and constraint checks reject damaged copies
+# Show that the abstract, constraint and view checks reject damaged copies
 HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
 
 # Run a check that must fail, and with the given reason: name, reason, command
@@ -254,5 +280,16 @@ handoff-selftest: $(HANDOFF)/MANIFEST.txt
 
 	# Give the typical view in place of the fast one
 	$(call expect_reject,mixed_views,does not fall from slow,$(PYTHON) scripts/check_block_views.py --cell hmg_top \
-	  $(HANDOFF)/hmg_top/hmg_top_slow.lib $(HANDOFF)/hmg_top/hmg_top_typ.lib $(HANDOFF)/hmg_top/hmg_top_typ.lib)
+	  $(HANDOFF)/hmg_top/hmg_top_short_range_slow.lib $(HANDOFF)/hmg_top/hmg_top_short_range_typ.lib \
+	  $(HANDOFF)/hmg_top/hmg_top_short_range_typ.lib)
+
+	# Check the fast view against the slow corner's netlist timing
+	$(call expect_reject,view_corner,view .* ns. netlist,$(PYTHON) scripts/check_block_view.py --cell hmg_top \
+	  --view $(HANDOFF)/hmg_top/hmg_top_short_range_fast.lib --tolerance $(HANDOFF_VIEW_TOLERANCE) \
+	  --source $(HANDOFF_WORK)/view/hmg_top_short_range_slow_netlist.log)
+
+	# Check the short-range view against long-range netlist timing
+	$(call expect_reject,view_mode,missing from the view,$(PYTHON) scripts/check_block_view.py --cell hmg_top \
+	  --view $(HANDOFF)/hmg_top/hmg_top_short_range_slow.lib --tolerance $(HANDOFF_VIEW_TOLERANCE) \
+	  --source $(HANDOFF_WORK)/view/hmg_top_long_range_slow_netlist.log)
 	@echo "Self-test: every damaged copy rejected"

@@ -10,16 +10,27 @@ HANDOFF_MODES := short_range long_range scan_shift
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_RESULTS := mode_switch.rst clock_trees.rst
 
+# Release whose top the hand-off carries: 1.1, the ECO on the routed top of 1.0, unless HANDOFF_RELEASE=1.0
+# Both releases share tile run 9.
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_RELEASES := 1.0 1.1
+HANDOFF_TOP_1.0 := $(BUILD)/top/results/ihp-sg13g2/hmg_top/base/6_final.odb $(BUILD)/top/hmg_top_6_final.def \
+  $(BUILD)/top/hmg_top.gds $(BUILD)/top/hmg_top.spef
+HANDOFF_TOP_1.1 := $(BUILD)/eco1/final.odb $(BUILD)/eco1/hmg_top_eco1.def $(BUILD)/eco1/hmg_top_eco1.gds \
+  $(BUILD)/eco1/hmg_top_eco1.spef
+HANDOFF_TOP_BUILD_1.0 := make gds-top extract-top
+HANDOFF_TOP_BUILD_1.1 := the release 1.1 ECO on the routed top, or run make handoff HANDOFF_RELEASE=1.0
+
 # Built layouts, which the hand-off reads and never rebuilds: database, DEF, GDS, nominal parasitics
-HANDOFF_TOP_BUILD := $(BUILD)/top
+# The ECO keeps the tile views that release 1.0 was laid out with, so both releases check the tile against them.
+HANDOFF_TILE_VIEW_DIR := $(BUILD)/top/tile_views
 HANDOFF_LAYOUT_hmg_tile := $(TILE)/final.odb $(TILE)/final.def $(TILE)/hmg_tile.gds $(TILE)/final.spef
-HANDOFF_LAYOUT_hmg_top := $(HANDOFF_TOP_BUILD)/results/ihp-sg13g2/hmg_top/base/6_final.odb \
-  $(HANDOFF_TOP_BUILD)/hmg_top_6_final.def $(HANDOFF_TOP_BUILD)/hmg_top.gds $(HANDOFF_TOP_BUILD)/hmg_top.spef
+HANDOFF_LAYOUT_hmg_top := $(HANDOFF_TOP_$(HANDOFF_RELEASE))
 HANDOFF_TILE_VIEWS := hmg_tile.lef $(foreach corner,$(HANDOFF_CORNERS),hmg_tile_$(corner).lib)
 HANDOFF_BUILT_hmg_tile := $(HANDOFF_LAYOUT_hmg_tile) $(addprefix $(TILE)/abstract/,$(HANDOFF_TILE_VIEWS))
-HANDOFF_BUILT_hmg_top := $(HANDOFF_LAYOUT_hmg_top) $(addprefix $(HANDOFF_TOP_BUILD)/tile_views/,$(HANDOFF_TILE_VIEWS))
+HANDOFF_BUILT_hmg_top := $(HANDOFF_LAYOUT_hmg_top) $(addprefix $(HANDOFF_TILE_VIEW_DIR)/,$(HANDOFF_TILE_VIEWS))
 HANDOFF_BUILD_hmg_tile := make gds-tile abstract-tile
-HANDOFF_BUILD_hmg_top := make gds-top extract-top
+HANDOFF_BUILD_hmg_top := $(HANDOFF_TOP_BUILD_$(HANDOFF_RELEASE))
 
 # Views of the slow corner for the constraint sessions
 HANDOFF_FB_SRAM := $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -45,23 +56,25 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(leve
 
 handoff: handoff-inputs
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF)/MANIFEST.txt
-	@echo "Hand-off in $(HANDOFF): $$(wc -l < $(HANDOFF)/MANIFEST.txt) files, listed in MANIFEST.txt"
+	@echo "Hand-off of release $(HANDOFF_RELEASE) in $(HANDOFF): $$(grep -vc '^#' $(HANDOFF)/MANIFEST.txt) files, listed in MANIFEST.txt"
 
-# Check the records and built layouts first, so that a missing one stops the hand-off before any session
+# Check the release, records and built layouts first, so that a missing one stops the hand-off before any session
 handoff-inputs:
+	@case " $(HANDOFF_RELEASES) " in *" $(HANDOFF_RELEASE) "*) ;; \
+	  *) echo "handoff: HANDOFF_RELEASE=$(HANDOFF_RELEASE) is none of $(HANDOFF_RELEASES)"; exit 1;; esac
 	@for name in $(HANDOFF_RESULTS); do \
 	  test -f $(HANDOFF_RECORDS)/$$name || { \
 	    echo "handoff: missing $(HANDOFF_RECORDS)/$$name, a result that the hand-off must carry"; exit 1; }; \
 	done
 	@$(foreach level,$(HANDOFF_LEVELS),for file in $(HANDOFF_BUILT_$(level)); do \
-	  test -f $$file || { echo "handoff: missing $$file, build $(level) first ($(HANDOFF_BUILD_$(level)))"; exit 1; }; \
+	  test -f $$file || { echo "handoff: missing $$file, build $(level) of release $(HANDOFF_RELEASE) first ($(HANDOFF_BUILD_$(level)))"; exit 1; }; \
 	done;)
 	@for name in $(HANDOFF_TILE_VIEWS); do \
-	  cmp -s $(TILE)/abstract/$$name $(HANDOFF_TOP_BUILD)/tile_views/$$name || { \
+	  cmp -s $(TILE)/abstract/$$name $(HANDOFF_TILE_VIEW_DIR)/$$name || { \
 	    echo "handoff: $(TILE)/abstract/$$name is not the view that the top was laid out with; rebuild the top"; \
 	    exit 1; }; \
 	done
-	@echo "Hand-off inputs: both records and both built levels present"
+	@echo "Hand-off inputs: both records and both built levels of release $(HANDOFF_RELEASE) present"
 
 # Rewrite a level's stamp only when its built files change
 $(HANDOFF_WORK)/%.sha: FORCE
@@ -220,9 +233,13 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_WORK)/views.txt $(HANDOFF_WO
 	    *) echo "Removing $$path, which the hand-off no longer makes"; rm -f "$$path";; esac; \
 	done
 	@find $(HANDOFF) -type d -empty -delete
-	cd $(HANDOFF) && for path in $(sort $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES))); do \
-	  echo "$$(sha256sum $$path | cut -d' ' -f1) $$(stat -c %s $$path) $$path"; \
-	done > MANIFEST.txt.new
+	cd $(HANDOFF) && { \
+	  echo "# Foxtrot-HMG hand-off, release $(HANDOFF_RELEASE)"; \
+	  echo "# hmg_top layout: $(HANDOFF_LAYOUT_hmg_top)"; \
+	  echo "# hmg_tile layout: $(HANDOFF_LAYOUT_hmg_tile)"; \
+	  for path in $(sort $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES))); do \
+	    echo "$$(sha256sum $$path | cut -d' ' -f1) $$(stat -c %s $$path) $$path"; \
+	  done; } > MANIFEST.txt.new
 	mv $(HANDOFF)/MANIFEST.txt.new $@
 
 # Show that the abstract, constraint and view checks reject damaged copies

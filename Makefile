@@ -54,7 +54,7 @@ define save_stage
 endef
 
 .PHONY: FORCE all tile synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile \
-  abstract-tile timing-tile eco-tile ci-flow tile-pictures tile-report utilization-tile clean-tile
+  abstract-tile timing-tile eco-tile ci-flow tile-pictures tile-routed-picture tile-report utilization-tile clean-tile
 
 all: tile
 tile: gds-tile
@@ -210,6 +210,15 @@ tile-pictures: FORCE
 	      QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_picture.tcl; \
 	  fi; \
 	done
+
+# Small picture of the routed tile for the documents
+# Keep it narrow, since the routing compresses poorly and 480 pixels already take about 330 kB.
+tile-routed-picture:
+	@test -f $(TILE)/final.def || { echo "tile-routed-picture: no $(TILE)/final.def, build the tile first (make gds-tile)"; exit 1; }
+	@mkdir -p $(TILE)/pictures
+	TILE_DEF=$(abspath $(TILE)/final.def) TILE_PICTURE=$(abspath $(TILE)/pictures/hmg_tile_routed.png) TILE_PICTURE_WIDTH=480 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 4 -no_init -exit scripts/layout_picture.tcl > $(TILE)/pictures/hmg_tile_routed.log 2>&1
+	@echo "tile-routed-picture: wrote $(TILE)/pictures/hmg_tile_routed.png, $$(stat -c %s $(TILE)/pictures/hmg_tile_routed.png) bytes"
 
 tile-report: $(TILE)/place.odb
 	$(PYTHON) scripts/utilization.py $(TILE)/place.def $(TILE_LEFS) | tee $(TILE)/utilization.txt

@@ -466,6 +466,14 @@ netlist and parasitics meets in every mode and corner (short range at the
 slow corner +0.497 ns setup, +0.053 ns hold at the fast corner in every
 mode).
 
+.. figure:: images/hmg_tile_run9.png
+   :alt: Routed hmg_tile of tile run 9
+
+   Routed tile of tile run 9, the tile of release 1.0 (commit ``ec3a6c4``),
+   drawn from ``build/tile/final.def`` by ``make tile-routed-picture``. The
+   four histogram SRAMs sit in two rows in the east part, and the two groups
+   of signal pins are on the west edge.
+
 The tile abstract (hmg_tile.lef) has:
 
 * the outline 1238.88 x 907.20 um and SYMMETRY X Y, so that both mirrored

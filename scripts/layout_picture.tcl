@@ -9,5 +9,9 @@ read_def $::env(TILE_DEF)
 # Hide fill and the power grid's vias to keep the picture readable
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
-save_image -width 1600 $::env(TILE_PICTURE)
+set width 1600
+if {[info exists ::env(TILE_PICTURE_WIDTH)]} {
+  set width $::env(TILE_PICTURE_WIDTH)
+}
+save_image -width $width $::env(TILE_PICTURE)
 puts "Wrote $::env(TILE_PICTURE)"

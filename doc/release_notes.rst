@@ -5,7 +5,7 @@ Foxtrot-HMG release notes
 Release 1.0
 ===========
 
-Release 1.0 is commit ``ec3a6c4``, tagged ``v1.0``. It is the first release
+Release 1.0 is commit ``ec3a6c4``. It is the first release
 of the macropixel histogram merger as a hardened block for the receiver's
 logic tier, and it contains:
 
@@ -21,7 +21,7 @@ logic tier, and it contains:
 
 The layouts are tile run 9 and top run 13. They are rebuilt by make from
 this commit and are not committed. These notes and the records of the
-release runs were committed after the tag.
+release runs were committed after it.
 
 Sign-off
 --------

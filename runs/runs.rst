@@ -56,15 +56,60 @@ excerpt in hmg_top_run12_signoff.txt. Run 13 rounds the tile positions down so t
 Records
 -------
 
-- Tile runs 2 to 4: port budgets on the built tree
-- Tile runs 5 to 7: outline, scan ports and the first whole sign-off
-- Top runs 1 to 3: fences and the junction
-- Top runs 5 to 10: clock trunk and the whole sign-offs
-- Top runs 11 and 12: top_readout_region.rst, the readout region's late cells, the readout tree in shift and the
-  scan outputs
-- Tile run 8: hmg_tile_run8_signoff.txt, the first whole sign-off that passes, recorded in signoff.csv
-- Top run 13: top_channels.rst, channels within 40 um and the spine's true track use
-- Top run 13 and tile run 9: make_signoff_ec3a6c4.txt, the whole make signoff runs of release 1.0, and
-  release_1.0.txt, its release runs
-- Top run 12 and tile run 9: mode_switch.rst, the range switch at RTL, mixed and netlist level
-- Top run 12 and tile run 9: antenna_partition_edges.rst, the stricter antenna deck at the partition edges
+Each record is a file under runs/, named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Runs
+     - Subject
+     - File
+   * - Tile runs 2 to 4
+     - Port budgets on the built tree
+     - runs/tile_port_budgets.rst
+   * - Tile runs 5 to 7
+     - Outline, scan ports and the first whole sign-off
+     - runs/tile_final_outline.rst
+   * - Tile run 8
+     - The first whole sign-off that passes, recorded in signoff.csv
+     - runs/hmg_tile_run8_signoff.txt
+   * - Tile run 9
+     - Sign-off of run 7's layout with the top's RTL of 0cc5abd
+     - runs/hmg_tile_run9_signoff.txt
+   * - Top runs 1 to 3
+     - Fences and the junction
+     - runs/top_junction.rst
+   * - Top runs 5 to 10
+     - Clock trunk and the whole sign-offs
+     - runs/top_trunk_signoff.rst
+   * - Top runs 11 and 12
+     - The readout region's late cells, the readout tree in shift and the scan outputs
+     - runs/top_readout_region.rst
+   * - Top run 11
+     - Sign-off excerpt
+     - runs/hmg_top_run11_signoff.txt
+   * - Top run 12
+     - Sign-off excerpt
+     - runs/hmg_top_run12_signoff.txt
+   * - Top run 12 and tile run 9
+     - The range switch at RTL, mixed and netlist level
+     - runs/mode_switch.rst
+   * - Top run 12 and tile run 9
+     - The stricter antenna deck at the partition edges
+     - runs/antenna_partition_edges.rst
+   * - Top run 12 and tile run 9
+     - The kit's extra DRC rules in drc-only runs
+     - runs/extra_drc_rules.txt
+   * - Top run 13
+     - Channels within 40 um and the spine's true track use
+     - runs/top_channels.rst
+   * - Top run 13 and tile run 9
+     - The whole make signoff runs of release 1.0
+     - runs/make_signoff_ec3a6c4.txt
+   * - Top run 13 and tile run 9
+     - The release runs of release 1.0
+     - runs/release_1.0.txt
+   * - Top run 13 and tile run 9
+     - Insertion and skew of every tree by mode, from make clock-trees
+     - runs/clock_trees.rst

@@ -13,7 +13,7 @@ Routed top of run 13 (`make top-routed-picture`): T0, T1 and T2 along the bottom
 frame-buffer banks at the north-west with the readout beside and below them, and the notch (shaded) blocked for cells,
 routing and power.
 
-**Release 1.0 is commit `ec3a6c4`, tagged `v1.0`, and both levels are signed off there.** `make signoff` on a fresh
+**Release 1.0 is commit `ec3a6c4`, and both levels are signed off there.** Releases are named by their commit. `make signoff` on a fresh
 clone of `ec3a6c4` passed every step (`runs/make_signoff_ec3a6c4.txt`): SIGNOFF PASS for hmg_tile (tile run 9 layout,
 29 checks) and for hmg_top with the four tiles merged (top run 13, 30 checks), the kit's extra DRC rules on both
 layouts, the stricter antenna deck and every script of the project's own. `signoff run --release` then passed on both

@@ -35,7 +35,7 @@ Top (hmg_top)
 Run   Stage reached                 WNS / TNS (ns)   Long WNS  Hold (ns) Overflow         Router DRC Area (um2)
 ===== ============================= ================ ========= ========= ================ ========== ===========
 5p    placed, ideal clocks          -0.013 / -0.018  +1.312    not timed not routed       not routed not given
-2     global route failed           +0.028 / 0       not timed +0.100    5,564 (GRT-0116) none      4,899,660
+2     global route failed           +0.028 / 0       not timed +0.100    5,564 (GRT-0116) none       4,899,660
 3     detailed route                +0.808 / 0       not timed +0.101    509              51         4,906,426
 5     detailed route                +0.720 / 0       not timed +0.103    526              1          4,924,539
 6     GDS, own clock trunk          +0.516 / 0       not timed +0.100    654              0          5,036,905

@@ -453,14 +453,16 @@ mean clock arrival. The delivered files in the hand-off folder are written
 out resolved and source nothing, so read those outside this repository.
 
 To place the block, read hmg_top.lef. To time the tier, read the block's
-Liberty view of each corner (hmg_top_slow.lib, hmg_top_typ.lib,
-hmg_top_fast.lib), and use the block's netlist, the SPEF of each corner and
-the mode SDCs where you time it flat. The hmg_top views are written from the
-short_range constraints (see Hand-off views below).
+Liberty view of the mode and corner that you time (hmg_top_MODE_CORNER.lib,
+for example hmg_top_long_range_fast.lib), and use the block's netlist, the
+SPEF of each corner and the mode SDCs where you time it flat. Hand-off views
+below says why the top has a view for each mode.
 
 The tile's views are written from the short_range constraints, one session
 per corner, without the port drivers (which would count into every arc) and
-without case analysis, so that the scan arcs stay in the views. The top was
+without case analysis, so that the scan arcs stay in the views. The tile has
+a single clock port (clk), which carries the mode's clock, so one view a
+corner serves every mode. The top was
 laid out and signed off with these views, and flat timing with every tile's
 netlist and parasitics meets in every mode and corner (short range at the
 slow corner +0.497 ns setup, +0.053 ns hold at the fast corner in every
@@ -532,12 +534,41 @@ Hand-off views
 ==============
 
 ``make handoff`` gathers everything that you need to place the block in
-``build/handoff/``, one folder a level, from the layouts that ``make signoff``
-built. It never runs the layout flow. It stops with a message when a built
+``build/handoff/``, one folder a level, from the built layouts of one
+release. It never runs the layout flow. It stops with a message when a built
 file is missing, when the tile views in ``build/tile/abstract/`` are not the
 ones that the top was laid out with, or when either added result
 (``runs/mode_switch.rst``, ``runs/clock_trees.rst``) is missing. On the build
-machine it takes about 40 s, and under a second when nothing has changed.
+machine it takes about 3.5 minutes from an empty folder, most of it in the
+timing sessions of the view check, and under a second when nothing has
+changed.
+
+The make variable HANDOFF_RELEASE selects the release. Both releases use the
+same tile, tile run 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - HANDOFF_RELEASE
+     - Top layout
+     - Files read
+   * - 1.1 (default)
+     - The functional ECO that adds the range bit to the readout header,
+       on the routed top of release 1.0
+     - build/eco1/final.odb, hmg_top_eco1.def, hmg_top_eco1.gds and
+       hmg_top_eco1.spef in the same folder
+   * - 1.0
+     - Top run 13
+     - build/top/results/ihp-sg13g2/hmg_top/base/6_final.odb,
+       build/top/hmg_top_6_final.def, hmg_top.gds and hmg_top.spef
+
+For example, ``make handoff HANDOFF_RELEASE=1.0`` hands over release 1.0.
+Until the ECO top is built, the default stops on the first missing file in
+build/eco1/ and names the variable. The netlist is written from the database
+of the release, the file names in the hand-off are the same for both, and
+the first lines of MANIFEST.txt name the release and the layouts that it was
+made from. A change of release rewrites every file that depends on the top.
 
 .. list-table::
    :header-rows: 1
@@ -561,24 +592,57 @@ machine it takes about 40 s, and under a second when nothing has changed.
      - Abstract. The top's has its signal pins on the west and south edges,
        obstructions over the whole box (notch included) on Metal1 to TopMetal2,
        VDD and VSS on its TopMetal2 straps, and SYMMETRY X Y.
-   * - LEVEL_slow.lib, LEVEL_typ.lib, LEVEL_fast.lib
-     - Timing models, each written in a session with its corner alone and
-       without the port drivers. The tile's are the views that the top was
-       laid out with.
+   * - hmg_tile_slow.lib, hmg_tile_typ.lib, hmg_tile_fast.lib
+     - The tile's timing models, the views that the top was laid out with.
+   * - hmg_top_MODE_CORNER.lib
+     - The top's timing models, one for each of the three modes and three
+       corners (nine files), for example hmg_top_scan_shift_fast.lib.
    * - LEVEL_short_range.sdc, LEVEL_long_range.sdc, LEVEL_scan_shift.sdc
      - Constraints of each mode, standalone.
    * - results/mode_switch.rst, results/clock_trees.rst
      - The mode-switch simulation and the insertion and skew report.
    * - MANIFEST.txt
-     - SHA-256, size in bytes and path of every other file.
+     - The release and its layouts on lines that begin with ``#``, then the
+       SHA-256, size in bytes and path of every other file.
 
-The top's timing models are written from the short-range constraints, since
-only a mode's case analysis on the clock-mux enables leaves one clock on each
-tree. They carry the arcs against hclk_a and rd_clk. The arcs against hclk_b
-and scan_clk, and those through scan_en and scan_mode, are not in them. The
-model also drops the exceptions between hclk_a and rd_clk, so an arc that
-crosses between those clocks can be tighter than the block's own timing. Use
-the SDC and SPEF with the netlist where you need long range or shift.
+Every timing model is written in a session with its corner alone and
+without the port drivers. The top needs a model for each mode, because its
+clocks meet at glitch-free muxes and only a mode's case analysis on the mux
+enables leaves one clock on each tree. The arcs therefore follow the mode, as
+the slow views show:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - View
+     - hclk_a
+     - hclk_b
+     - scan_clk
+   * - short_range
+     - 683 arcs, 172 ports
+     - 1 arc, 1 port
+     - 2 arcs, 2 ports
+   * - long_range
+     - 1 arc, 1 port
+     - 683 arcs, 172 ports
+     - 2 arcs, 2 ports
+   * - scan_shift
+     - 3 arcs, 2 ports
+     - 1 arc, 1 port
+     - 866 arcs, 218 ports
+
+An arc here is one setup, hold or clock-to-output value for a rising or a
+falling port. The functional views have 141 more against rd_clk, on
+36 ports, and the shift view has one. The few arcs against the other mode's
+clocks start at rst_n, rd_rst_n and range_sel, which reach the muxes' own
+synchronizers. A view written without the case analysis would put every
+clock on both trees, so no single view serves all three modes.
+
+The model drops exceptions with -to, here the bounds and hold waivers between
+the core clock and rd_clk, so an arc that crosses between those clocks can be
+tighter than the block's own timing. Use the SDC and SPEF with the netlist
+where that matters.
 
 Each SDC is the source constraints of its mode with the common file inlined.
 Every port delay names its clock and a reference pin, the register clock pin
@@ -607,17 +671,81 @@ Checks
      - Every signal pin lies on the west or south edge and none on a notch
        edge, no supply shape enters the notch, and obstructions cover the
        notch on every routing layer. The notch is read from the DEF.
-   * - Timing models (scripts/check_block_views.py)
-     - Clock-to-output falls from slow to typical to fast at both levels,
-       with the same arcs at every corner.
+   * - Top timing models against the netlist (scripts/view_timing.tcl,
+       scripts/check_block_view.py)
+     - The netlist with the corner's views and parasitics, timed in OpenSTA
+       with the mode's SDC less its port delays and loads, has exactly the
+       arcs of the model, and each of them is within 25 ps of the model's
+       first table entry (zero slew, no external load). Setup and hold carry
+       the mode's 5% derating and clock-to-output carries none, as the
+       models do.
+   * - Corner order (scripts/check_block_views.py)
+     - Clock-to-output falls from slow to typical to fast for the tile and
+       for each mode of the top, with the same arcs at every corner.
    * - GDS (scripts/check_gds_cells.py)
      - Each level has one top cell, and the tiles and SRAMs are placed with
        their geometry.
 
-``make handoff-selftest`` runs the first three checks on damaged copies (a
-pin moved onto the notch edge, the Metal3 obstruction removed, an unknown
-port, a faster clock, a reason removed, a view given twice) and passes only
-when each is rejected for its own fault. The GDS check is covered by the
+The place-and-route tool, which writes the models, and OpenSTA differ by up
+to 20 ps on the slowest nets, the scan outputs behind the lockup latches in
+shift. A view of another corner or
+of another parasitic scale is off by more than 100 ps, and a view of another
+mode lacks arcs. The view check of release 1.0 gave these worst differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 18 48
+
+   * - Mode
+     - Corner
+     - Worst (ps)
+     - Arc
+   * - short_range
+     - slow
+     - +3.8
+     - rd_data[31] clock-to-output, late
+   * - short_range
+     - typ
+     - +3.2
+     - rd_data[20] clock-to-output, late
+   * - short_range
+     - fast
+     - +2.4
+     - rd_data[25] clock-to-output, late
+   * - long_range
+     - slow
+     - +3.8
+     - rd_data[31] clock-to-output, late
+   * - long_range
+     - typ
+     - +3.2
+     - rd_data[20] clock-to-output, late
+   * - long_range
+     - fast
+     - +2.4
+     - rd_data[25] clock-to-output, late
+   * - scan_shift
+     - slow
+     - +19.5
+     - scan_out[1] from the falling scan_clk edge, early
+   * - scan_shift
+     - typ
+     - +10.4
+     - scan_out[1] from the falling scan_clk edge, early
+   * - scan_shift
+     - fast
+     - +4.9
+     - scan_out[1] from the falling scan_clk edge, early
+
+Each view had all of its arcs on the netlist and no other (827 values in
+each functional view, 871 in each shift view).
+
+``make handoff-selftest`` runs the checks on damaged copies (a pin moved onto
+the notch edge, the Metal3 obstruction removed, an unknown port, a faster
+clock, a reason removed, a view given twice, the fast short-range view
+checked against the slow timing, the short-range view checked against
+long-range timing) and passes only when each is rejected for its own fault.
+The GDS check and the view check on hand-written views are covered by the
 Python tests.
 
 What was not run

@@ -53,6 +53,10 @@ standalone constraints of each mode, the mode-switch and clock-tree records
 and a manifest in ``build/handoff/``. The integration notes describe each
 file and how to place the block.
 
+``make handoff`` now hands over release 1.1 by default. Run ``make handoff
+HANDOFF_RELEASE=1.0`` for the top of this release, with the top's timing
+models of every mode.
+
 Not run
 -------
 

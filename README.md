@@ -100,9 +100,10 @@ extra-rules DRC, which ran beside other jobs.
 every limit, so the ECO stage (`make eco-tile`) is not part of the build.
 
 `make handoff`, after `make signoff`, gathers what chip integration needs for each level in `build/handoff/` in about
-40 s and without running the layout flow: database, DEF, GDS, netlist, LEF, Liberty and SPEF for each corner,
-standalone constraints of each mode, the mode-switch and clock-tree records, and a manifest (see the integration notes,
-Hand-off views).
+3.5 minutes and without running the layout flow: database, DEF, GDS, netlist, LEF, SPEF for each corner, Liberty
+for each corner (the top's for each mode and corner, each checked against the netlist), standalone constraints of each
+mode, the mode-switch and clock-tree records, and a manifest. It hands over release 1.1, the ECO top, by default, and
+release 1.0 with `HANDOFF_RELEASE=1.0` (see the integration notes, Hand-off views).
 
 ## Required tools
 

@@ -745,7 +745,8 @@ the notch edge, the Metal3 obstruction removed, an unknown port, a faster
 clock, a reason removed, a view given twice, the fast short-range view
 checked against the slow timing, the short-range view checked against
 long-range timing) and passes only when each is rejected for its own fault.
-The GDS check and the view check on hand-written views are covered by the
+It checks the hand-off of the release that HANDOFF_RELEASE names, as
+``make handoff`` does. The GDS check and the view check on hand-written views are covered by the
 Python tests.
 
 What was not run

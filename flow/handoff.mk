@@ -256,7 +256,7 @@ endef
 
 HANDOFF_SELFTEST_SDC := $(HANDOFF)/hmg_tile/hmg_tile_short_range.sdc
 
-handoff-selftest: $(HANDOFF)/MANIFEST.txt
+handoff-selftest: handoff-inputs $(HANDOFF)/MANIFEST.txt
 	@mkdir -p $(HANDOFF_SELFTEST)
 	@echo "Self-test: checks on damaged copies of the hand-off"
 

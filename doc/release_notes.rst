@@ -5,7 +5,7 @@ Foxtrot-HMG release notes
 Release 1.0
 ===========
 
-Release 1.0 is commit ``ec3a6c4``, tagged ``v1.0``. It is the first release
+Release 1.0 is commit ``ec3a6c4``. It is the first release
 of the macropixel histogram merger as a hardened block for the receiver's
 logic tier, and it contains:
 
@@ -21,7 +21,7 @@ logic tier, and it contains:
 
 The layouts are tile run 9 and top run 13. They are rebuilt by make from
 this commit and are not committed. These notes and the records of the
-release runs were committed after the tag.
+release runs were committed after it.
 
 Sign-off
 --------
@@ -52,6 +52,10 @@ databases, DEF, GDS, netlists, LEF, Liberty and SPEF for each corner, the
 standalone constraints of each mode, the mode-switch and clock-tree records
 and a manifest in ``build/handoff/``. The integration notes describe each
 file and how to place the block.
+
+``make handoff`` now hands over release 1.1 by default. Run ``make handoff
+HANDOFF_RELEASE=1.0`` for the top of this release, with the top's timing
+models of every mode.
 
 Not run
 -------

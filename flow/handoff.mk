@@ -10,16 +10,27 @@ HANDOFF_MODES := short_range long_range scan_shift
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_RESULTS := mode_switch.rst clock_trees.rst
 
+# Release whose top the hand-off carries: 1.1, the ECO on the routed top of 1.0, unless HANDOFF_RELEASE=1.0
+# Both releases share tile run 9.
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_RELEASES := 1.0 1.1
+HANDOFF_TOP_1.0 := $(BUILD)/top/results/ihp-sg13g2/hmg_top/base/6_final.odb $(BUILD)/top/hmg_top_6_final.def \
+  $(BUILD)/top/hmg_top.gds $(BUILD)/top/hmg_top.spef
+HANDOFF_TOP_1.1 := $(BUILD)/eco1/final.odb $(BUILD)/eco1/hmg_top_eco1.def $(BUILD)/eco1/hmg_top_eco1.gds \
+  $(BUILD)/eco1/hmg_top_eco1.spef
+HANDOFF_TOP_BUILD_1.0 := make gds-top extract-top
+HANDOFF_TOP_BUILD_1.1 := the release 1.1 ECO on the routed top, or run make handoff HANDOFF_RELEASE=1.0
+
 # Built layouts, which the hand-off reads and never rebuilds: database, DEF, GDS, nominal parasitics
-HANDOFF_TOP_BUILD := $(BUILD)/top
+# The ECO keeps the tile views that release 1.0 was laid out with, so both releases check the tile against them.
+HANDOFF_TILE_VIEW_DIR := $(BUILD)/top/tile_views
 HANDOFF_LAYOUT_hmg_tile := $(TILE)/final.odb $(TILE)/final.def $(TILE)/hmg_tile.gds $(TILE)/final.spef
-HANDOFF_LAYOUT_hmg_top := $(HANDOFF_TOP_BUILD)/results/ihp-sg13g2/hmg_top/base/6_final.odb \
-  $(HANDOFF_TOP_BUILD)/hmg_top_6_final.def $(HANDOFF_TOP_BUILD)/hmg_top.gds $(HANDOFF_TOP_BUILD)/hmg_top.spef
+HANDOFF_LAYOUT_hmg_top := $(HANDOFF_TOP_$(HANDOFF_RELEASE))
 HANDOFF_TILE_VIEWS := hmg_tile.lef $(foreach corner,$(HANDOFF_CORNERS),hmg_tile_$(corner).lib)
 HANDOFF_BUILT_hmg_tile := $(HANDOFF_LAYOUT_hmg_tile) $(addprefix $(TILE)/abstract/,$(HANDOFF_TILE_VIEWS))
-HANDOFF_BUILT_hmg_top := $(HANDOFF_LAYOUT_hmg_top) $(addprefix $(HANDOFF_TOP_BUILD)/tile_views/,$(HANDOFF_TILE_VIEWS))
+HANDOFF_BUILT_hmg_top := $(HANDOFF_LAYOUT_hmg_top) $(addprefix $(HANDOFF_TILE_VIEW_DIR)/,$(HANDOFF_TILE_VIEWS))
 HANDOFF_BUILD_hmg_tile := make gds-tile abstract-tile
-HANDOFF_BUILD_hmg_top := make gds-top extract-top
+HANDOFF_BUILD_hmg_top := $(HANDOFF_TOP_BUILD_$(HANDOFF_RELEASE))
 
 # Views of the slow corner for the constraint sessions
 HANDOFF_FB_SRAM := $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -32,8 +43,12 @@ HANDOFF_TOP_LIBS_slow := $(word 1,$(TILE_LIBS_slow)) $(HANDOFF_FB_SRAM)_slow_1p0
 HANDOFF_TOP_LIBS_typ := $(word 1,$(TILE_LIBS_typ)) $(HANDOFF_FB_SRAM)_typ_1p20V_25C.lib
 HANDOFF_TOP_LIBS_fast := $(word 1,$(TILE_LIBS_fast)) $(HANDOFF_FB_SRAM)_fast_1p32V_m55C.lib
 
+# Timing views: the tile's one a corner, the top's one a mode and corner
+HANDOFF_LIBS_hmg_tile := $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)
+HANDOFF_LIBS_hmg_top := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib))
+
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level), \
-    .odb .def .gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib) \
+    .odb .def .gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(HANDOFF_LIBS_$(level)) \
     $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))) \
   $(addprefix $(HANDOFF)/results/,$(HANDOFF_RESULTS))
 
@@ -41,23 +56,25 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(leve
 
 handoff: handoff-inputs
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF)/MANIFEST.txt
-	@echo "Hand-off in $(HANDOFF): $$(wc -l < $(HANDOFF)/MANIFEST.txt) files, listed in MANIFEST.txt"
+	@echo "Hand-off of release $(HANDOFF_RELEASE) in $(HANDOFF): $$(grep -vc '^#' $(HANDOFF)/MANIFEST.txt) files, listed in MANIFEST.txt"
 
-# Check the records and built layouts first, so that a missing one stops the hand-off before any session
+# Check the release, records and built layouts first, so that a missing one stops the hand-off before any session
 handoff-inputs:
+	@case " $(HANDOFF_RELEASES) " in *" $(HANDOFF_RELEASE) "*) ;; \
+	  *) echo "handoff: HANDOFF_RELEASE=$(HANDOFF_RELEASE) is none of $(HANDOFF_RELEASES)"; exit 1;; esac
 	@for name in $(HANDOFF_RESULTS); do \
 	  test -f $(HANDOFF_RECORDS)/$$name || { \
 	    echo "handoff: missing $(HANDOFF_RECORDS)/$$name, a result that the hand-off must carry"; exit 1; }; \
 	done
 	@$(foreach level,$(HANDOFF_LEVELS),for file in $(HANDOFF_BUILT_$(level)); do \
-	  test -f $$file || { echo "handoff: missing $$file, build $(level) first ($(HANDOFF_BUILD_$(level)))"; exit 1; }; \
+	  test -f $$file || { echo "handoff: missing $$file, build $(level) of release $(HANDOFF_RELEASE) first ($(HANDOFF_BUILD_$(level)))"; exit 1; }; \
 	done;)
 	@for name in $(HANDOFF_TILE_VIEWS); do \
-	  cmp -s $(TILE)/abstract/$$name $(HANDOFF_TOP_BUILD)/tile_views/$$name || { \
+	  cmp -s $(TILE)/abstract/$$name $(HANDOFF_TILE_VIEW_DIR)/$$name || { \
 	    echo "handoff: $(TILE)/abstract/$$name is not the view that the top was laid out with; rebuild the top"; \
 	    exit 1; }; \
 	done
-	@echo "Hand-off inputs: both records and both built levels present"
+	@echo "Hand-off inputs: both records and both built levels of release $(HANDOFF_RELEASE) present"
 
 # Rewrite a level's stamp only when its built files change
 $(HANDOFF_WORK)/%.sha: FORCE
@@ -144,33 +161,55 @@ $(HANDOFF)/hmg_top/hmg_top.lef: $(HANDOFF_WORK)/hmg_top.sha $(HANDOFF)/hmg_top/h
 	$(HANDOFF_LEF_CHECK) --lef $(HANDOFF_WORK)/hmg_top.lef | tee $(HANDOFF_WORK)/hmg_top_lef_check.txt
 	cp $(HANDOFF_WORK)/hmg_top.lef $@
 
-# Timing model of the top at one corner, in a session of its own
-# The model is written from the short-range constraints. The top's clocks meet at glitch-free muxes, and only a
-# mode's case analysis on the mux enables leaves one clock on each tree. Short range gives the arcs of the fastest
-# functional clock, hclk_a, and those of rd_clk. The view leaves out the arcs against hclk_b (long range) and
-# scan_clk (shift), and the paths through scan_en and scan_mode, which the mode holds low. The model also drops
-# exceptions with -to, here the bounds and hold waivers between hclk_a and rd_clk, so an arc that crosses between
-# them can come out tighter than the block's own timing.
-HANDOFF_VIEW_MODE := short_range
+# Timing models of the top, one a mode and corner, each in a session of its own
+# Only a mode's case analysis on the clock-mux enables leaves one clock on each tree, so each mode has its own
+# models. The port drivers stay out, since the model would count them into every arc. The model also drops
+# exceptions with -to, here the bounds and hold waivers between the core clock and rd_clk, so an arc that crosses
+# between them can come out tighter than the block's own timing.
+# Allow 25 ps between a view and the netlist. The two delay calculators part by up to 20 ps on the scan outputs'
+# slowest nets, while a view of another corner or parasitic scale is off by more than 100 ps.
+HANDOFF_VIEW_TOLERANCE := 0.025
 
 $(HANDOFF_WORK)/view/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 
-$(HANDOFF)/hmg_top/hmg_top_%.lib: $(HANDOFF_WORK)/hmg_top.sha $(HANDOFF)/hmg_top/hmg_top_%.spef \
-    $(HANDOFF)/hmg_tile/hmg_tile_%.lib $(HANDOFF_WORK)/view/hmg_top_common.sdc \
-    $(HANDOFF_WORK)/view/hmg_top_$(HANDOFF_VIEW_MODE).sdc scripts/write_block_view.tcl
-	@mkdir -p $(@D) $(HANDOFF_LOG)
-	VIEW_LIBS="$(HANDOFF_TOP_LIBS_$*) $(abspath $(HANDOFF)/hmg_tile/hmg_tile_$*.lib)" \
-	  VIEW_ODB=$(abspath $(word 1,$(HANDOFF_LAYOUT_hmg_top))) VIEW_SPEF=$(abspath $(HANDOFF)/hmg_top/hmg_top_$*.spef) \
-	  VIEW_SDC=$(abspath $(HANDOFF_WORK)/view/hmg_top_$(HANDOFF_VIEW_MODE).sdc) VIEW_LIB=$(abspath $@) \
-	  $(PNR_BATCH) scripts/write_block_view.tcl > $(HANDOFF_LOG)/hmg_top_view_$*.log 2>&1
+# Write a model, time the same arcs on the netlist, and keep the model only when every arc agrees: mode, corner
+define handoff_top_view
+$(HANDOFF_WORK)/view/hmg_top_$(1)_$(2).lib: $(HANDOFF_WORK)/hmg_top.sha $(HANDOFF)/hmg_top/hmg_top_$(2).spef \
+    $(HANDOFF)/hmg_tile/hmg_tile_$(2).lib $(HANDOFF_WORK)/view/hmg_top_common.sdc $(HANDOFF_WORK)/view/hmg_top_$(1).sdc \
+    scripts/write_block_view.tcl
+	@mkdir -p $$(@D) $(HANDOFF_LOG)
+	VIEW_LIBS="$(HANDOFF_TOP_LIBS_$(2)) $(abspath $(HANDOFF)/hmg_tile/hmg_tile_$(2).lib)" \
+	  VIEW_ODB=$(abspath $(word 1,$(HANDOFF_LAYOUT_hmg_top))) VIEW_SPEF=$(abspath $(HANDOFF)/hmg_top/hmg_top_$(2).spef) \
+	  VIEW_SDC=$(abspath $(HANDOFF_WORK)/view/hmg_top_$(1).sdc) VIEW_LIB=$$(abspath $$@) \
+	  $(PNR_BATCH) scripts/write_block_view.tcl > $(HANDOFF_LOG)/hmg_top_view_$(1)_$(2).log 2>&1
 
-# Check that every level's views fall in delay from the slow to the fast corner
-$(HANDOFF_WORK)/views.txt: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
-    $(HANDOFF)/$(level)/$(level)_$(corner).lib)) scripts/check_block_views.py
-	$(foreach level,$(HANDOFF_LEVELS),$(PYTHON) scripts/check_block_views.py --cell $(level) \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib) | tee -a $@.new;)
+$(HANDOFF)/hmg_top/hmg_top_$(1)_$(2).lib: $(HANDOFF_WORK)/view/hmg_top_$(1)_$(2).lib $(HANDOFF)/hmg_top/hmg_top.v \
+    scripts/load_netlist.tcl scripts/view_timing.tcl scripts/check_block_view.py
+	@echo "Checking the top's view of $(1) at the $(2) corner"
+	NETLIST_LIBS="$(HANDOFF_TOP_LIBS_$(2)) $(HANDOFF)/hmg_tile/hmg_tile_$(2).lib" NETLIST_TOP=hmg_top \
+	  NETLIST_VERILOG=$(HANDOFF)/hmg_top/hmg_top.v NETLIST_SPEF=$(HANDOFF)/hmg_top/hmg_top_$(2).spef \
+	  MODE_SDC=$(HANDOFF_WORK)/view/hmg_top_$(1).sdc \
+	  $(STA) -no_init -exit -threads 1 scripts/view_timing.tcl > $(HANDOFF_WORK)/view/hmg_top_$(1)_$(2)_netlist.log 2>&1
+	$(PYTHON) scripts/check_block_view.py --cell hmg_top --view $$< --tolerance $(HANDOFF_VIEW_TOLERANCE) \
+	  --source $(HANDOFF_WORK)/view/hmg_top_$(1)_$(2)_netlist.log > $(HANDOFF_WORK)/view/hmg_top_$(1)_$(2)_check.txt || { \
+	  cat $(HANDOFF_WORK)/view/hmg_top_$(1)_$(2)_check.txt; exit 1; }
+	@grep "^Worst\|^View check" $(HANDOFF_WORK)/view/hmg_top_$(1)_$(2)_check.txt
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(mode),$(corner)))))
+
+# Check that the tile's views and each mode's views of the top fall in delay from the slow to the fast corner
+HANDOFF_VIEW_SETS := hmg_tile/hmg_tile $(foreach mode,$(HANDOFF_MODES),hmg_top/hmg_top_$(mode))
+
+$(HANDOFF_WORK)/views.txt: $(foreach set,$(HANDOFF_VIEW_SETS),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(HANDOFF)/$(set)_$(corner).lib)) scripts/check_block_views.py
+	rm -f $@.new
+	$(foreach set,$(HANDOFF_VIEW_SETS),$(PYTHON) scripts/check_block_views.py --cell $(firstword $(subst /, ,$(set))) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(set)_$(corner).lib) | tee -a $@.new;)
 	mv $@.new $@
 
 # Check that each GDS carries its macros' geometry, merged under one top cell
@@ -194,12 +233,16 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_WORK)/views.txt $(HANDOFF_WO
 	    *) echo "Removing $$path, which the hand-off no longer makes"; rm -f "$$path";; esac; \
 	done
 	@find $(HANDOFF) -type d -empty -delete
-	cd $(HANDOFF) && for path in $(sort $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES))); do \
-	  echo "$$(sha256sum $$path | cut -d' ' -f1) $$(stat -c %s $$path) $$path"; \
-	done > MANIFEST.txt.new
+	cd $(HANDOFF) && { \
+	  echo "# Foxtrot-HMG hand-off, release $(HANDOFF_RELEASE)"; \
+	  echo "# hmg_top layout: $(HANDOFF_LAYOUT_hmg_top)"; \
+	  echo "# hmg_tile layout: $(HANDOFF_LAYOUT_hmg_tile)"; \
+	  for path in $(sort $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES))); do \
+	    echo "$$(sha256sum $$path | cut -d' ' -f1) $$(stat -c %s $$path) $$path"; \
+	  done; } > MANIFEST.txt.new
 	mv $(HANDOFF)/MANIFEST.txt.new $@
 
-# Show that the abstract and constraint checks reject damaged copies
+# Show that the abstract, constraint and view checks reject damaged copies
 HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
 
 # Run a check that must fail, and with the given reason: name, reason, command
@@ -213,7 +256,7 @@ endef
 
 HANDOFF_SELFTEST_SDC := $(HANDOFF)/hmg_tile/hmg_tile_short_range.sdc
 
-handoff-selftest: $(HANDOFF)/MANIFEST.txt
+handoff-selftest: handoff-inputs $(HANDOFF)/MANIFEST.txt
 	@mkdir -p $(HANDOFF_SELFTEST)
 	@echo "Self-test: checks on damaged copies of the hand-off"
 
@@ -254,5 +297,16 @@ handoff-selftest: $(HANDOFF)/MANIFEST.txt
 
 	# Give the typical view in place of the fast one
 	$(call expect_reject,mixed_views,does not fall from slow,$(PYTHON) scripts/check_block_views.py --cell hmg_top \
-	  $(HANDOFF)/hmg_top/hmg_top_slow.lib $(HANDOFF)/hmg_top/hmg_top_typ.lib $(HANDOFF)/hmg_top/hmg_top_typ.lib)
+	  $(HANDOFF)/hmg_top/hmg_top_short_range_slow.lib $(HANDOFF)/hmg_top/hmg_top_short_range_typ.lib \
+	  $(HANDOFF)/hmg_top/hmg_top_short_range_typ.lib)
+
+	# Check the fast view against the slow corner's netlist timing
+	$(call expect_reject,view_corner,view .* ns. netlist,$(PYTHON) scripts/check_block_view.py --cell hmg_top \
+	  --view $(HANDOFF)/hmg_top/hmg_top_short_range_fast.lib --tolerance $(HANDOFF_VIEW_TOLERANCE) \
+	  --source $(HANDOFF_WORK)/view/hmg_top_short_range_slow_netlist.log)
+
+	# Check the short-range view against long-range netlist timing
+	$(call expect_reject,view_mode,missing from the view,$(PYTHON) scripts/check_block_view.py --cell hmg_top \
+	  --view $(HANDOFF)/hmg_top/hmg_top_short_range_slow.lib --tolerance $(HANDOFF_VIEW_TOLERANCE) \
+	  --source $(HANDOFF_WORK)/view/hmg_top_long_range_slow_netlist.log)
 	@echo "Self-test: every damaged copy rejected"

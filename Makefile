@@ -261,8 +261,6 @@ signoff:
 # Hand-off views of both levels
 include flow/handoff.mk
 
-# Release 1.1 ECO
-include flow/eco/eco.mk
 
 # Stricter antenna deck at the partition edges, written from the kit's at run time
 ANTENNA := $(BUILD)/antenna
@@ -312,3 +310,6 @@ antenna-strict-selftest: $(ANTENNA_DECK)
 	@if $(PYTHON) scripts/antenna_markers.py $(ANTENNA)/selftest.lyrdb --allow-ratio 1 > $(ANTENNA)/selftest_allow.txt; then \
 	  echo "$@: FAIL (the markers passed a ratio bound of 1)"; exit 1; fi
 	@echo "$@: PASS (both gates marked, the late diode's too, and a ratio bound of 1 fails on them)"
+
+# Release 1.1 ECO
+include flow/eco/eco.mk

@@ -99,3 +99,12 @@ eco-extract eco-flat-timing eco-clock-report eco-clock-trees eco-channels eco-cu
   eco-%: $(ECO)/final.odb
 	$(MAKE) --no-print-directory $(patsubst extract,extract-top,$(patsubst flat-timing,flat-timing-top,$(patsubst \
 	  clock-report,clock-report-top,$(patsubst channels,channels-top,$*)))) $(ECO_TOP_VARS)
+
+# Stricter antenna deck on the ECO top
+.PHONY: eco-antenna-strict
+eco-antenna-strict: $(ANTENNA_DECK) $(ECO)/final.odb
+	@echo "$@: running, log in $(ANTENNA)/hmg_top_eco1.log"
+	/usr/bin/time -f "elapsed %e s" $(ANTENNA_RUN) -rd input=$(abspath $(ECO)/hmg_top_eco1.gds) -rd topcell=hmg_top \
+	  -rd report=$(abspath $(ANTENNA)/hmg_top_eco1.lyrdb) > $(ANTENNA)/hmg_top_eco1.log 2>&1
+	$(PYTHON) scripts/antenna_markers.py $(ANTENNA)/hmg_top_eco1.lyrdb --def $(ECO)/hmg_top_eco1.def \
+	  --block-lef $(TILE)/abstract/hmg_tile.lef $(ANTENNA_ALLOW) | tee $(ANTENNA)/hmg_top_eco1_markers.txt

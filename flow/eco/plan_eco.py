@@ -504,8 +504,8 @@ def main():
         chained.add(previous)
         report.append(f"chain\t{inst}\tafter {previous}\tbefore {following}")
 
-    # Split every old net that the new loads take over the fanout limit: a buffer takes the new loads and the
-    # old loads nearest to them
+    # Split every old net that the new loads take over the fanout limit: a buffer takes every new load, so the old
+    # paths see one load more, and the old loads nearest them only where the net would still be over
     lines.append("")
     lines.append("# Buffer the old nets that the new loads take over the fanout limit")
     buffers = 0
@@ -514,7 +514,7 @@ def main():
         total = len(old_loads) + len(loads)
         if total <= MAX_FANOUT:
             continue
-        moved = total - MAX_FANOUT + 1
+        moved = max(total - MAX_FANOUT + 1, len(loads))
         centre_x = sum(point[0] for _, _, point in loads) / len(loads)
         centre_y = sum(point[1] for _, _, point in loads) / len(loads)
         taken = [(ref, pin) for ref, pin, _ in loads][:moved]

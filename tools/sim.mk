@@ -4,7 +4,11 @@ POPPY ?= poppy
 SIM_THREADS := 4
 SIM_SEED ?= 1
 SIM_TIMEOUT ?= 1200
-GATE := $(BUILD)/gate
+
+# Root of rtl/, tb/ and tests/ (the checkout when empty), and the run folders
+SIM_SRC ?=
+SIM_ROOT := $(if $(SIM_SRC),$(patsubst %/,%,$(SIM_SRC))/)
+GATE ?= $(BUILD)/gate
 
 # Kit cell and SRAM models, read from the PDK at run time
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -16,8 +20,8 @@ SIM_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 # Source sets: all RTL, top RTL with tile netlists, and both netlists
 TILE_MODULES := hmg_tile hmg_ingress hmg_hist_unit hmg_cluster_extract hmg_tile_merge hmg_tile_ctrl hmg_sram_2p256x16
-SIM_RTL := rtl/hmg_pkg.sv $(filter-out rtl/hmg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SIM_TOP_RTL := $(filter-out $(patsubst %,rtl/%.sv,$(TILE_MODULES)),$(SIM_RTL))
+SIM_RTL := $(SIM_ROOT)rtl/hmg_pkg.sv $(filter-out $(SIM_ROOT)rtl/hmg_pkg.sv,$(sort $(wildcard $(SIM_ROOT)rtl/*.sv)))
+SIM_TOP_RTL := $(filter-out $(patsubst %,$(SIM_ROOT)rtl/%.sv,$(TILE_MODULES)),$(SIM_RTL))
 GATE_TILE := $(GATE)/hmg_tile.v
 GATE_TOP := $(GATE)/hmg_top.v
 TILE_FINAL_ODB := $(TILE)/final.odb
@@ -26,6 +30,9 @@ TOP_FINAL_ODB ?= $(BUILD)/top/results/ihp-sg13g2/hmg_top/base/6_final.odb
 # Chain lengths reported by stitching, one line a chain
 TILE_STITCH_LOG ?= $(TILE_LOGS)/3_3_place_gp.log
 TOP_STITCH_LOG ?= $(BUILD)/top/logs/ihp-sg13g2/hmg_top/base/3_3_place_gp.log
+
+# Lines of a later change to the top chains, in the same form, which take the place of the stitch log's for those chains
+TOP_RESTITCH_LOG ?=
 
 # Top runs on the RTL and with tile netlists now, and on the top netlist once it is written
 SIM_TOP_LEVELS ?= rtl mixed $(if $(wildcard $(TOP_FINAL_ODB)),gate)
@@ -81,14 +88,16 @@ top_lengths_rtl = $$(for chain in $$(seq 0 9); do echo "+length$$chain=0"; done)
 top_lengths_mixed = +length0=0 +length1=0 $$(for tile in 0 1 2 3; do \
   sed -n "s/^Scan stitch: chain \([0-9]*\) .* through \([0-9]*\) flops.*/\1 \2/p" $(TILE_STITCH_LOG) | \
   while read chain length; do echo "+length$$((2 + 2 * tile + chain))=$$length"; done; done)
-top_lengths_gate = $$(sed -n 's/^Scan stitch: chain \([01]\) .* through \([0-9]*\) flops.*/+length\1=\2/p' $(TOP_STITCH_LOG)) \
+top_lengths_gate = $$(for chain in 0 1; do \
+  grep -h "^Scan stitch: chain $$chain " $(wildcard $(TOP_RESTITCH_LOG)) $(TOP_STITCH_LOG) | head -n 1 | \
+  sed -n 's/^Scan stitch: chain \([01]\) .* through \([0-9]*\) flops.*/+length\1=\2/p'; done) \
   $$(for tile in 0 1 2 3; do \
   sed -n "s/^Scan stitch: chain \([0-9]*\) .* through \([0-9]*\) flops.*/\1 \2/p" $(TILE_STITCH_LOG) | \
   while read chain length; do echo "+length$$((2 + 2 * tile + chain))=$$length"; done; done)
 
 top_sources_rtl = $(SIM_RTL)
 top_sources_mixed = $(SIM_TOP_RTL) $(GATE_TILE)
-top_sources_gate = rtl/hmg_pkg.sv $(GATE_TOP) $(GATE_TILE)
+top_sources_gate = $(SIM_ROOT)rtl/hmg_pkg.sv $(GATE_TOP) $(GATE_TILE)
 top_inputs_rtl =
 top_inputs_mixed = $(GATE_TILE)
 top_inputs_gate = $(GATE_TOP) $(GATE_TILE)
@@ -99,12 +108,12 @@ top_inputs_gate = $(GATE_TOP) $(GATE_TILE)
 # Shift through both tile chains on the final tile netlist, then check one capture cycle
 scan-tile: $(GATE_TILE) $(GATE)/hmg_tile_chains.svh | sim-tool
 	$(call check_tile_log,scan-tile)
-	$(call simulate,scan-tile,rtl/hmg_pkg.sv $(GATE_TILE) tests/scan_shift_tb.sv,scan_shift_tb,$(GATE)/scan_tile.log,+define+SCAN_CAPTURE +incdir+$(GATE) $(tile_lengths))
+	$(call simulate,scan-tile,$(SIM_ROOT)rtl/hmg_pkg.sv $(GATE_TILE) $(SIM_ROOT)tests/scan_shift_tb.sv,scan_shift_tb,$(GATE)/scan_tile.log,+define+SCAN_CAPTURE +incdir+$(GATE) $(tile_lengths))
 
 # Expected to fail: the same bench on a copy with one link cut
 scan-tile-cut: $(GATE)/hmg_tile_cut.v | sim-tool
 	$(call check_tile_log,scan-tile-cut)
-	$(call simulate,scan-tile-cut,rtl/hmg_pkg.sv $(GATE)/hmg_tile_cut.v tests/scan_shift_tb.sv,scan_shift_tb,$(GATE)/scan_tile_cut.log,$(tile_lengths))
+	$(call simulate,scan-tile-cut,$(SIM_ROOT)rtl/hmg_pkg.sv $(GATE)/hmg_tile_cut.v $(SIM_ROOT)tests/scan_shift_tb.sv,scan_shift_tb,$(GATE)/scan_tile_cut.log,$(tile_lengths))
 
 # Pass only when the cut chain is caught
 scan-tile-selftest: $(GATE)/hmg_tile_cut.v | sim-tool
@@ -121,10 +130,10 @@ define top_benches
 powerup-scan-$(1): $(top_inputs_$(1)) | sim-tool
 	$(if $(filter mixed gate,$(1)),$$(call check_tile_log,powerup-scan-$(1)))
 	$(if $(filter gate,$(1)),@test -f $(TOP_STITCH_LOG) || { echo "powerup-scan-$(1): FAIL (missing $(TOP_STITCH_LOG))"; exit 1; })
-	$$(call simulate,powerup-scan-$(1),$$(top_sources_$(1)) tests/scan_shift_tb.sv,scan_shift_tb,$(GATE)/powerup_scan_$(1).log,+define+SCAN_TOP $$(top_lengths_$(1)))
+	$$(call simulate,powerup-scan-$(1),$$(top_sources_$(1)) $(SIM_ROOT)tests/scan_shift_tb.sv,scan_shift_tb,$(GATE)/powerup_scan_$(1).log,+define+SCAN_TOP $$(top_lengths_$(1)))
 
 four-state-$(1): $(top_inputs_$(1)) | sim-tool
-	$$(call simulate,four-state-$(1),$$(top_sources_$(1)) tests/four_state_tb.sv,four_state_tb,$(GATE)/four_state_$(1).log,)
+	$$(call simulate,four-state-$(1),$$(top_sources_$(1)) $(SIM_ROOT)tests/four_state_tb.sv,four_state_tb,$(GATE)/four_state_$(1).log,)
 endef
 
 $(foreach level,rtl mixed gate,$(eval $(call top_benches,$(level))))
@@ -137,8 +146,8 @@ powerup-scan four-state: sim-tool
 	echo "$@: PASS (levels $(strip $(SIM_TOP_LEVELS)))"
 
 # Range switch bench at each level of the top, with the frame buffer's clock pins of the netlist
-MODE_SWITCH := $(BUILD)/mode_switch
-MODE_SWITCH_SOURCES := tb/hmg_frame_ref.sv tests/mode_switch_tb.sv
+MODE_SWITCH ?= $(BUILD)/mode_switch
+MODE_SWITCH_SOURCES := $(SIM_ROOT)tb/hmg_frame_ref.sv $(SIM_ROOT)tests/mode_switch_tb.sv
 MODE_SWITCH_PLAIN_MUX := $(MODE_SWITCH)/plain_mux/hmg_clk_gfmux.sv
 
 # Run the bench: label, sources, log, options
@@ -163,7 +172,7 @@ $(MODE_SWITCH)/gate_pins.svh: $(GATE_TOP)
 	@awk '{ printf "`define FB_CLOCK%d dut.%s.A_CLK\n", NR - 1, $$0 }' $@.names > $@
 
 # Copy of the clock mux that a define turns into a plain multiplexer
-$(MODE_SWITCH_PLAIN_MUX): rtl/hmg_clk_gfmux.sv
+$(MODE_SWITCH_PLAIN_MUX): $(SIM_ROOT)rtl/hmg_clk_gfmux.sv
 	@mkdir -p $(dir $@)
 	sed -e '/^);$$/a `ifdef MODE_SWITCH_PLAIN_MUX\n  assign clk_out = sel ? clk1 : clk0;\n`else' \
 	  -e '/^endmodule/i `endif' $< > $@
@@ -177,7 +186,7 @@ mode-switch-mixed: $(GATE_TILE) | sim-tool
 	$(call simulate_mode_switch,mode-switch-mixed,$(SIM_TOP_RTL) $(GATE_TILE) $(MODE_SWITCH_SOURCES),$(MODE_SWITCH)/mixed.log,)
 
 mode-switch-gate: $(GATE_TOP) $(GATE_TILE) $(MODE_SWITCH)/gate_pins.svh | sim-tool
-	$(call simulate_mode_switch,mode-switch-gate,rtl/hmg_pkg.sv $(GATE_TOP) $(GATE_TILE) $(MODE_SWITCH)/gate_pins.svh $(MODE_SWITCH_SOURCES),$(MODE_SWITCH)/gate.log,)
+	$(call simulate_mode_switch,mode-switch-gate,$(SIM_ROOT)rtl/hmg_pkg.sv $(GATE_TOP) $(GATE_TILE) $(MODE_SWITCH)/gate_pins.svh $(MODE_SWITCH_SOURCES),$(MODE_SWITCH)/gate.log,)
 
 mode-switch: sim-tool
 	@echo "$@: levels $(SIM_TOP_LEVELS)$(if $(filter gate,$(SIM_TOP_LEVELS)),, (gate not run: $(TOP_FINAL_ODB) is missing))"
@@ -188,7 +197,7 @@ mode-switch: sim-tool
 
 # Expected to fail: RTL with every clock mux replaced by a plain multiplexer
 mode-switch-plain-mux: $(MODE_SWITCH_PLAIN_MUX) | sim-tool
-	$(call simulate_mode_switch,mode-switch-plain-mux,$(filter-out rtl/hmg_clk_gfmux.sv,$(SIM_RTL)) $(MODE_SWITCH_PLAIN_MUX) $(MODE_SWITCH_SOURCES),$(MODE_SWITCH)/plain_mux.log,+define+MODE_SWITCH_PLAIN_MUX)
+	$(call simulate_mode_switch,mode-switch-plain-mux,$(filter-out $(SIM_ROOT)rtl/hmg_clk_gfmux.sv,$(SIM_RTL)) $(MODE_SWITCH_PLAIN_MUX) $(MODE_SWITCH_SOURCES),$(MODE_SWITCH)/plain_mux.log,+define+MODE_SWITCH_PLAIN_MUX)
 
 # Pass only when the plain multiplexer is caught with a short phase
 mode-switch-selftest: $(MODE_SWITCH_PLAIN_MUX) | sim-tool

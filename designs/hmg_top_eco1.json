@@ -15,8 +15,8 @@
   "more_resets": [{"port": "rd_rst_n", "active": "low", "sync": false}],
   "bench": {"top": "hmg_top_tb", "files": ["build/eco1/src/tb/hmg_frame_ref.sv", "build/eco1/src/tb/hmg_top_tb.sv"], "inc": [], "data": ["tests/cases"],
             "seconds": 40,
-            "plusargs": ["+test=workload", "+test=long_range", "+test=reset_core", "+test=reset_rd", "+test=stall",
-                         "+test=forward", "+test=offsets", "+test=window", "+test=short_frames", "+test=errors",
+            "plusargs": ["+test=workload", "+test=range_short", "+test=range_long", "+test=reset_core", "+test=reset_rd",
+                         "+test=stall", "+test=forward,window", "+test=offsets", "+test=short_frames", "+test=errors",
                          "+test=random +seed=1",
                          "+test=clusters"]},
   "spec": "doc/specification.rst",

@@ -108,3 +108,23 @@ eco-antenna-strict: $(ANTENNA_DECK) $(ECO)/final.odb
 	  -rd report=$(abspath $(ANTENNA)/hmg_top_eco1.lyrdb) > $(ANTENNA)/hmg_top_eco1.log 2>&1
 	$(PYTHON) scripts/antenna_markers.py $(ANTENNA)/hmg_top_eco1.lyrdb --def $(ECO)/hmg_top_eco1.def \
 	  --block-lef $(TILE)/abstract/hmg_tile.lef $(ANTENNA_ALLOW) | tee $(ANTENNA)/hmg_top_eco1_markers.txt
+
+# Range switch, four-state and power-up shift benches on the patched sources, at every level of the top
+# The database goes by its absolute path, which no rule here names, so the benches read it and never start the ECO stage.
+ECO_GATE := $(ECO)/gate
+ECO_SIM = $(MAKE) --no-print-directory SIM_SRC=$(ECO_SRC) GATE=$(ECO_GATE) MODE_SWITCH=$(ECO)/mode_switch \
+  TOP_FINAL_ODB=$(abspath $(ECO)/final.odb) TOP_RESTITCH_LOG=$(ECO_LOGS)/eco_stitch.log SIM_TOP_LEVELS="rtl mixed gate"
+ECO_BENCHES := mode-switch four-state powerup-scan
+
+# The gate level reads the ECO database and fails while it is missing
+define eco_bench
+eco-$(1)-$(2): $(ECO_SRC)/applied
+	+$(ECO_SIM) $(1)-$(2)
+endef
+
+$(foreach bench,$(ECO_BENCHES),$(foreach level,rtl mixed gate,$(eval $(call eco_bench,$(bench),$(level)))))
+
+.PHONY: $(addprefix eco-,$(ECO_BENCHES)) $(foreach bench,$(ECO_BENCHES),$(addprefix eco-$(bench)-,rtl mixed gate))
+
+$(addprefix eco-,$(ECO_BENCHES)): $(ECO_SRC)/applied
+	+$(ECO_SIM) $(patsubst eco-%,%,$@)

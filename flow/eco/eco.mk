@@ -31,7 +31,11 @@ eco-synth: $(ECO_NETLIST)
 
 $(ECO_NETLIST): export SYNTH_KEEP_HIERARCHY = hmg_frame_decoder hmg_bcast_pipe hmg_list_fifo hmg_top_merge \
   hmg_peak_picker hmg_frame_buffer hmg_readout
-$(ECO_NETLIST): $(ECO_SRC)/applied $(TOP_SDC) | top-tool-hooks top-tile-views
+# Resynthesize only when the patched RTL changes, so that a testbench patch leaves the ECO layout as it is
+$(ECO)/synth/rtl.sha: FORCE $(ECO_SRC)/applied
+	$(call stamp,$(ECO_TOP_RTL))
+
+$(ECO_NETLIST): $(ECO)/synth/rtl.sha $(TOP_SDC) | top-tool-hooks top-tile-views
 	mkdir -p $(dir $@)
 	$(call synth_netlist,hmg_top,$(ECO_TOP_RTL),$(TOP_SDC),$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),$@)
 

@@ -206,3 +206,23 @@ mode-switch-selftest: $(MODE_SWITCH_PLAIN_MUX) | sim-tool
 	@grep -q "ERROR short .* phase of" $(MODE_SWITCH)/plain_mux.log || \
 	  { echo "mode-switch-selftest: FAIL (the plain-mux run failed for another reason, see $(MODE_SWITCH)/plain_mux.log)"; exit 1; }
 	@echo "mode-switch-selftest: PASS (plain multiplexer caught: $$(grep -o 'short phases [0-9]*' $(MODE_SWITCH)/plain_mux.log))"
+
+# Top testbench, one run a target (make top-bench-range_long), from a random two-state start as sign-off runs it
+TOP_BENCH ?= $(BUILD)/top_bench
+TOP_BENCH_SOURCES = $(SIM_RTL) $(SIM_ROOT)tb/hmg_frame_ref.sv $(SIM_ROOT)tb/hmg_top_tb.sv
+
+top-bench-%: | sim-tool
+	@mkdir -p $(TOP_BENCH)
+	@echo "top-bench-$*: simulating hmg_top_tb with +test=$*, log in $(TOP_BENCH)/$*.log"
+	@set +e; \
+	timeout $(SIM_TIMEOUT) $(POPPY) sim $(SIM_MODELS) $(TOP_BENCH_SOURCES) --top hmg_top_tb --seed $(SIM_SEED) \
+	  --two-state=random:$(SIM_SEED) --two-state-module hmg_top --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  -nospecify +test=$* +seed=$(SIM_SEED) > $(TOP_BENCH)/$*.log 2>&1; \
+	status=$$?; \
+	grep "ERROR\|FATAL" $(TOP_BENCH)/$*.log | head -n 5; \
+	grep "^range check\|frames received, " $(TOP_BENCH)/$*.log; \
+	if [ $$status -eq 124 ]; then echo "top-bench-$*: FAIL (time-out after $(SIM_TIMEOUT) s)"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "top-bench-$*: FAIL (simulator exit $$status, see $(TOP_BENCH)/$*.log)"; exit 1; fi; \
+	test "$$(tail -n 1 $(TOP_BENCH)/$*.log)" = "BENCH PASS" || \
+	  { echo "top-bench-$*: FAIL (last line is not BENCH PASS, see $(TOP_BENCH)/$*.log)"; exit 1; }; \
+	echo "top-bench-$*: PASS"

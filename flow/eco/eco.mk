@@ -132,3 +132,24 @@ $(foreach bench,$(ECO_BENCHES),$(foreach level,rtl mixed gate,$(eval $(call eco_
 
 $(addprefix eco-,$(ECO_BENCHES)): $(ECO_SRC)/applied
 	+$(ECO_SIM) $(patsubst eco-%,%,$@)
+
+# One top testbench run on the patched sources (make eco-bench-range_long)
+eco-bench-%: $(ECO_SRC)/applied
+	+$(ECO_SIM) TOP_BENCH=$(ECO)/top_bench top-bench-$*
+
+# Release 1.1 benches on release 1.0's RTL, whose header bit 6 stays 0 in long range, so every range check fails there
+ECO_ON_RELEASE := $(ECO)/on_release_1.0
+
+$(ECO_ON_RELEASE)/copied: $(ECO_SRC)/applied $(wildcard rtl/*.sv)
+	rm -rf $(ECO_ON_RELEASE)
+	mkdir -p $(ECO_ON_RELEASE)
+	cp -r rtl $(ECO_ON_RELEASE)/
+	cp -r $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_ON_RELEASE)/
+	touch $@
+
+eco-on-release-bench-%: $(ECO_ON_RELEASE)/copied
+	+$(MAKE) --no-print-directory SIM_SRC=$(ECO_ON_RELEASE) TOP_BENCH=$(ECO_ON_RELEASE)/top_bench top-bench-$*
+
+.PHONY: eco-on-release-mode-switch
+eco-on-release-mode-switch: $(ECO_ON_RELEASE)/copied
+	+$(MAKE) --no-print-directory SIM_SRC=$(ECO_ON_RELEASE) MODE_SWITCH=$(ECO_ON_RELEASE)/mode_switch mode-switch-rtl

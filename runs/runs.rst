@@ -113,3 +113,6 @@ Each record is a file under runs/, named in the last column.
    * - Top run 13 and tile run 9
      - Insertion and skew of every tree by mode, from make clock-trees
      - runs/clock_trees.rst
+   * - ECO top on top run 13 and tile run 9
+     - Release 1.1 testbench, the range bit at every level, and the ECO's function checks
+     - runs/eco1_tests.rst

@@ -150,6 +150,9 @@ $(ECO_ON_RELEASE)/copied: $(ECO_SRC)/applied $(wildcard rtl/*.sv)
 eco-on-release-bench-%: $(ECO_ON_RELEASE)/copied
 	+$(MAKE) --no-print-directory SIM_SRC=$(ECO_ON_RELEASE) TOP_BENCH=$(ECO_ON_RELEASE)/top_bench top-bench-$*
 
-.PHONY: eco-on-release-mode-switch
+.PHONY: eco-on-release-mode-switch eco-on-release-four-state
 eco-on-release-mode-switch: $(ECO_ON_RELEASE)/copied
 	+$(MAKE) --no-print-directory SIM_SRC=$(ECO_ON_RELEASE) MODE_SWITCH=$(ECO_ON_RELEASE)/mode_switch mode-switch-rtl
+
+eco-on-release-four-state: $(ECO_ON_RELEASE)/copied
+	+$(MAKE) --no-print-directory SIM_SRC=$(ECO_ON_RELEASE) GATE=$(ECO_ON_RELEASE)/gate four-state-rtl

@@ -57,9 +57,11 @@ step pytest "$PYTEST_PYTHON" -m pytest -q model tests
 step top-function signoff_step signoff/hmg_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 step tile-function signoff_step signoff/hmg_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function
 
-# Release 1.1 sources, patched into their copy, and the testbench of the ECO configuration on them
+# Release 1.1 sources, patched into their copy, with the patched model's tests and the ECO configuration's testbench
 eco_function() {
-  make eco-sources && signoff_step signoff/hmg_top_eco1.toml --only lock,design,bench --out build/ci/eco_function
+  make eco-sources &&
+    "$PYTEST_PYTHON" -m pytest -q -p no:cacheprovider build/eco1/src/model &&
+    signoff_step signoff/hmg_top_eco1.toml --only lock,design,bench --out build/ci/eco_function
 }
 step eco-function eco_function
 

@@ -3,9 +3,9 @@ Release 1.1 testbench: the range bit at every level
 
 Release 1.1 carries the range in which a frame was taken in bit 6 of its header word (0 short range, 1 long
 range). The testbench, reference model and range-switch bench for it are in ``eco/20-range-header-bench.patch``,
-which ``make eco-sources`` applies after the RTL patch to the copy in ``build/eco1/src``. The runs below were
-made at commit 5c52202 (patch) and f8ed71c (targets), on the ECO top built from release 1.0's top run 13 and tile
-run 9. Every simulator run used seed 1.
+which ``make eco-sources`` applies after the RTL patch to the copy in ``build/eco1/src``. The ECO top under test
+is the one built on release 1.0's top run 13 and tile run 9. The simulator runs were made at commit 72a0a2f, and
+the sign-off runs with the patch of 8a1f7f0, whose top testbench has not changed since. Every run used seed 1.
 
 New tests
 ---------
@@ -41,6 +41,10 @@ New tests
      - Every one of its 37 frames (36 before) matches the reference and carries its range. One frame without a
        switch before the earliest switches puts long-range frames into both banks (7 of 17 at odd places), and
        the bench fails if every long-range frame falls into one bank.
+   * - Four-state bench
+     - Powers up in long range with every register unknown, so the range synchronizer and the bank range
+       registers start unknown too. After both resets, one frame in long range, a switch in the gap and one
+       frame in short range. No control output may be unknown, and the headers must read 1 and then 0.
    * - ``+test=reset_busy``
      - A FRAME_START one cycle inside the busy time after rst_n, in both ranges. Not in the sign-off list, see
        below.
@@ -52,8 +56,8 @@ by ``range_short`` and ``range_long`` (``range_long`` runs the old long-range fr
 Release 1.0 RTL
 ---------------
 
-You can run the release 1.1 benches on release 1.0's RTL with ``make eco-on-release-bench-TEST`` and
-``make eco-on-release-mode-switch``. Release 1.0 reads 0 in bit 6, so every long-range frame must fail there, and
+You can run the release 1.1 benches on release 1.0's RTL with ``make eco-on-release-bench-TEST``,
+``make eco-on-release-mode-switch`` and ``make eco-on-release-four-state``. Release 1.0 reads 0 in bit 6, so every long-range frame must fail there, and
 it does:
 
 =================== ================ ========================== ==========================
@@ -63,6 +67,7 @@ range_short         9 errors         3 of 14 fail               0 errors, 14 of 
 range_long          34 errors        8 of 14 fail               0 errors, 14 of 14
 stall               9 errors         3 of 4 fail                0 errors, 4 of 4
 short_frames        8 errors         (none)                     0 errors
+Four-state bench    1 error          (none)                     0 errors
 Range-switch bench  20 of 37 match   range bit right on 20      37 of 37, right on 37
 =================== ================ ========================== ==========================
 
@@ -74,6 +79,7 @@ Some of the failing lines::
     [85580000] ERROR long-range frame after the drop: frame 80c range bit 0, taken in long range
     [214710000] ERROR range bit right on 20 of 37 frames
     MODE SWITCH FAIL
+      16178.0 ns ERROR frame 5c3 range bit 0, taken in long range
 
 On release 1.0's model the five new model cases and the extended header-word case fail (``header_word``
 takes no range, and frames carry none), and the 52 other cases pass. The two assertions were each seen to stop a run once, on a copy of the bench that
@@ -93,9 +99,9 @@ Target                          Result Figures                                  
 ``make eco-mode-switch-rtl``    PASS   37 of 37 frames match, 34 switches           2 s
 ``make eco-mode-switch-mixed``  PASS   37 of 37, 34 switches                        8 s
 ``make eco-mode-switch-gate``   PASS   37 of 37, 34 switches                        25 s
-``make eco-four-state-rtl``     PASS   no unknown control output after reset        0.3 s
-``make eco-four-state-mixed``   PASS   the same                                     1 s
-``make eco-four-state-gate``    PASS   the same                                     1 s
+``make eco-four-state-rtl``     PASS   no unknown output, headers a5c30640 a5c40600  0.3 s
+``make eco-four-state-mixed``   PASS   the same                                     2 s
+``make eco-four-state-gate``    PASS   the same                                     2 s
 ``make eco-powerup-scan-rtl``   PASS   chains of length 0 (not stitched in RTL)     0.2 s
 ``make eco-powerup-scan-mixed`` PASS   tile chains 1,617 flops each                 1 s
 ``make eco-powerup-scan-gate``  PASS   chain 0 3,035, chain 1 370, tiles 1,617      3 s
@@ -155,6 +161,16 @@ Before the extra frame in the range-switch bench, bank 1 never held a long-range
 mutant passed that bench. The synchronizer's reset value (E4) was neither drawn nor tried. It is overwritten
 long before the first FRAME_END, so no run can see it.
 
+The twelve runs also pass on the synthesized ECO netlist and on the ECO top's final netlist, each from three
+random starts and from all ones (``signoff run signoff/hmg_top_eco1.toml --only gatesim -j 4 --out
+build/signoff/eco_gatesim``, 8 minutes)::
+
+    PASS  gatesim      24 of 24 items passed, 480 s
+
+In CI, the step ``eco-function`` of ``scripts/ci.sh`` applies the patches, runs the patched model's 58 pytest
+cases and the ECO configuration's lock, design and bench checks. It passed in 218 s, nearly all of it the build of the two-state bench, and the
+other steps of CI are unchanged.
+
 Failed or unchecked
 -------------------
 
@@ -174,6 +190,8 @@ run stays in the patch and is left out of the sign-off list, because a failing r
 mutants check. The range runs start their frame after rst_n at 272 cycles, the first that the specification
 allows.
 
-The four-state runs power up in short range only, so they do not show the synchronizer's reset in long range
-at the gate level. The two-state sign-off runs and the simulator's ``make eco-bench-TEST`` runs start from
-random states instead of unknown ones.
+The four-state runs now power up in long range only. Short range from an unknown start is still covered by
+release 1.0's own four-state runs, not by the ECO's. A synchronizer whose reset needed clock edges would be
+unknown only while rst_n holds the core clock stopped, and it follows range_sel two cycles after the release,
+so no run here can tell it from the design (design review, E3). The two-state sign-off runs and
+``make eco-bench-TEST`` start from random states instead of unknown ones.

@@ -168,8 +168,8 @@ build/signoff/eco_gatesim``, 8 minutes)::
     PASS  gatesim      24 of 24 items passed, 480 s
 
 In CI, the step ``eco-function`` of ``scripts/ci.sh`` applies the patches, runs the patched model's 58 pytest
-cases and the ECO configuration's lock, design and bench checks. It passed in 218 s, nearly all of it the build of the two-state bench, and the
-other steps of CI are unchanged.
+cases and the ECO configuration's lock, design and bench checks. It passed in 218 s, nearly all of it spent
+building the bench.
 
 Failed or unchecked
 -------------------

@@ -8,7 +8,6 @@ HANDOFF_JOBS ?= 4
 HANDOFF_LEVELS := hmg_tile hmg_top
 HANDOFF_MODES := short_range long_range scan_shift
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_RESULTS := mode_switch.rst clock_trees.rst
 
 # Release whose top the hand-off carries: 1.1, the ECO on the routed top of 1.0, unless HANDOFF_RELEASE=1.0
 # Both releases share tile run 9.
@@ -19,7 +18,12 @@ HANDOFF_TOP_1.0 := $(BUILD)/top/results/ihp-sg13g2/hmg_top/base/6_final.odb $(BU
 HANDOFF_TOP_1.1 := $(BUILD)/eco1/final.odb $(BUILD)/eco1/hmg_top_eco1.def $(BUILD)/eco1/hmg_top_eco1.gds \
   $(BUILD)/eco1/hmg_top_eco1.spef
 HANDOFF_TOP_BUILD_1.0 := make gds-top extract-top
-HANDOFF_TOP_BUILD_1.1 := the release 1.1 ECO on the routed top, or run make handoff HANDOFF_RELEASE=1.0
+HANDOFF_TOP_BUILD_1.1 := make eco-top eco-extract, or make handoff HANDOFF_RELEASE=1.0 for the top of release 1.0
+
+# Records of each release: its range switch simulation, its clock trees by mode and, for 1.1, the ECO run
+HANDOFF_RESULTS_1.0 := mode_switch.rst clock_trees.rst
+HANDOFF_RESULTS_1.1 := eco1_tests.rst clock_trees_eco1.rst hmg_top_eco1.rst
+HANDOFF_RESULTS := $(HANDOFF_RESULTS_$(HANDOFF_RELEASE))
 
 # Built layouts, which the hand-off reads and never rebuilds: database, DEF, GDS, nominal parasitics
 # The ECO keeps the tile views that release 1.0 was laid out with, so both releases check the tile against them.

@@ -205,9 +205,10 @@ def trace(layout, start_net, sinks_wanted):
             drivers.setdefault(member, net)
 
     def reach(net):
-        """Scan inputs and wanted sinks within four buffers of a net."""
+        """Scan inputs and wanted sinks within seven buffers of a net. Timing repair strings up to that many on
+        a routed chain."""
         found, frontier, seen = [], [net], set()
-        for _ in range(5):
+        for _ in range(8):
             following = []
             for current in frontier:
                 if current is None or current in seen:

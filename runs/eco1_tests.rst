@@ -5,7 +5,7 @@ Release 1.1 carries the range in which a frame was taken in bit 6 of its header 
 range). The testbench, reference model and range-switch bench for it are in ``eco/20-range-header-bench.patch``,
 which ``make eco-sources`` applies after the RTL patch to the copy in ``build/eco1/src``. The ECO top under test
 is the one built on release 1.0's top run 13 and tile run 9. The simulator runs were made at commit 72a0a2f, and
-the sign-off runs with the patch of 8a1f7f0, whose top testbench has not changed since. Every run used seed 1.
+the sign-off runs with the patch of 8a1f7f0, whose top testbench has not changed since. Every simulator run used seed 1.
 
 New tests
 ---------
@@ -38,7 +38,7 @@ New tests
      - Both benches stop with ``$fatal`` when range_sel moves between an accepted FRAME_START and its FRAME_END,
        where the specification leaves the bit undefined.
    * - Range-switch bench
-     - Every one of its 37 frames (36 before) matches the reference and carries its range. One frame without a
+     - Every one of its 37 frames (36 in release 1.0) matches the reference and carries its range. One frame without a
        switch before the earliest switches puts long-range frames into both banks (7 of 17 at odd places), and
        the bench fails if every long-range frame falls into one bank.
    * - Four-state bench
@@ -57,8 +57,8 @@ Release 1.0 RTL
 ---------------
 
 You can run the release 1.1 benches on release 1.0's RTL with ``make eco-on-release-bench-TEST``,
-``make eco-on-release-mode-switch`` and ``make eco-on-release-four-state``. Release 1.0 reads 0 in bit 6, so every long-range frame must fail there, and
-it does:
+``make eco-on-release-mode-switch`` and ``make eco-on-release-four-state``. Release 1.0 reads 0 in bit 6, so
+every long-range frame must fail there, and it does:
 
 =================== ================ ========================== ==========================
 Run                 Release 1.0      Labelled range checks      Release 1.1

@@ -145,7 +145,7 @@ Mutants, control logic   20 of 20 caught       14 of 20
 
 The two survivors are release 1.0's two top survivors, which were proved equal to the design (Foxtrot-HMG
 design review, section Mutant survivors). No mutant of this draw falls on the range path. To check that the
-new runs catch the faults that the design review (E5, E6) names, four mutants were made by hand in copies of the
+new runs catch the faults that the design review (E4 to E6) names, five mutants were made by hand in copies of the
 patched RTL and run through ``range_short``, ``range_long``, ``stall`` and the range-switch bench:
 
 =========================================================== =========== =========== ====== ============
@@ -155,11 +155,12 @@ Decoder range register stuck at 0 (stuck synchronizer)      fails       fails   
 Range register of bank 0 stuck at 0                         fails       fails       fails  fails
 Range register of bank 1 stuck at 0                         fails       fails       fails  fails
 Bank takes the live range at hand-over, not the queued one  fails       fails       passes fails
+Range synchronizer resets to 1                              passes      passes      passes passes
 =========================================================== =========== =========== ====== ============
 
 Before the extra frame in the range-switch bench, bank 1 never held a long-range frame there, and the bank 1
-mutant passed that bench. The synchronizer's reset value (E4) was neither drawn nor tried. It is overwritten
-long before the first FRAME_END, so no run can see it.
+mutant passed that bench. The synchronizer's reset value (design review, E4) survives every run, the four-state
+bench included, as that review expects. It is overwritten long before the first FRAME_END can take it.
 
 The twelve runs also pass on the synthesized ECO netlist and on the ECO top's final netlist, each from three
 random starts and from all ones (``signoff run signoff/hmg_top_eco1.toml --only gatesim -j 4 --out

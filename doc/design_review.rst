@@ -211,7 +211,7 @@ each fix is in the Foxtrot-HMG specification (sections Frame range, Release
        sign-off configuration with a [frozen] table.
      - Sign-off of the ECO configuration, scan shift and range switch on
        the ECO netlist
-     - STATUS_E1
+     - closed, the ECO configuration's sign-off and the gate-level shift of 3,035 flops on chain 0 pass (``runs/hmg_top_eco1.rst``, ``runs/eco1_tests.rst``)
    * - E2
      - A frame starts on hclk_a, traffic pauses, range_sel switches, and the
        frame ends on hclk_b. The interface allowed it, and the bit has no
@@ -220,7 +220,7 @@ each fix is in the Foxtrot-HMG specification (sections Frame range, Release
      - range_sel changes only in the frame gap (interface, ports and Where
        requests meet). A change inside a frame leaves that frame undefined.
      - Assertion in the range-switch bench on range_sel inside a frame
-     - STATUS_E2
+     - closed, the assertion stopped a run once on a bench copy that broke the rule
    * - E3
      - The synchronizer's reset was named only as the decoder's. If that
        reset needed clock edges, a reset in long range would hold 1 while
@@ -230,7 +230,7 @@ each fix is in the Foxtrot-HMG specification (sections Frame range, Release
        clear asynchronously, so the synchronizer holds 0 in reset. The bank
        range registers are not reset, like the other header registers.
      - Four-state run at the three levels, +test runs of each reset alone
-     - STATUS_E3
+     - closed at the three levels, which power up in long range with bit 6 known. A reset that needs clock edges is not told apart by any run
    * - E4
      - The synchronizer's reset value is overwritten at least 500 cycles
        before the first FRAME_END can take it, so a mutant of it is not
@@ -239,7 +239,7 @@ each fix is in the Foxtrot-HMG specification (sections Frame range, Release
      - The reset stays, so that no register of the block is unknown after
        reset. A survivor there is listed below with this reason.
      - Mutants on the patched RTL
-     - STATUS_E4
+     - survives as expected. Made by hand, it passes every run, and the sign-off draw did not pick it
    * - E5
      - The point at which the range is taken was loose. A design that copies
        the live range into the bank when the list starts (about E + 276)
@@ -248,7 +248,7 @@ each fix is in the Foxtrot-HMG specification (sections Frame range, Release
      - The number queue is defined once, and the range enters it on the
        same edge as the counts snapshot, the edge after E.
      - Range-switch bench with a switch soon after a FRAME_END, both ways
-     - STATUS_E5
+     - closed, a bank that takes the live range fails range_short, range_long and the range-switch bench
    * - E6
      - Short range and the reset value are both 0, so a stuck synchronizer,
        a bit taken late, a bit lost on the drop path or one bank left
@@ -256,8 +256,8 @@ each fix is in the Foxtrot-HMG specification (sections Frame range, Release
      - medium
      - Runs in long range after each reset, frames of both ranges in both
        banks, and a switch close after a FRAME_END.
-     - TESTS_E6
-     - STATUS_E6
+     - range_short, range_long, stall with a long-range drop, and the range-switch bench with long-range frames in both banks
+     - closed, a stuck synchronizer and either bank's range register stuck at 0 fail every one of these runs
    * - E7
      - The header layout was stated several times, the units table did not
        name the synchronizer or the number queue's owner, a receiver cannot
@@ -269,6 +269,19 @@ each fix is in the Foxtrot-HMG specification (sections Frame range, Release
        The units table and section Frame range are corrected.
      - Documents only
      - fixed in the documents
+
+The release 1.1 tests found one more fault, in release 1.0. ``+test=reset_busy``
+sends a FRAME_START one cycle inside the busy time after rst_n, and the
+decoder accepts it 271 cycles after the core leaves reset, where the
+Foxtrot-HMG specification, section Busy time, refuses it until 272 cycles
+have passed. After a FRAME_END the busy time is 272 cycles, as specified. The
+busy counter is loaded with 272 in reset, and the word taken at the first
+edge out of reset already sees 271. A receiver that keeps the 296 cycles
+after rst_n that the interface asks for never meets the case. The run fails
+on both releases, stays in the testbench patch and is left out of the
+sign-off list (``runs/eco1_tests.rst``). Whether the specification or the RTL
+changes is open, and whether the clearing sweep after reset ends before the
+first event of a frame started at 271 was not simulated.
 
 Mutant survivors
 ================

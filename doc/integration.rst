@@ -327,6 +327,31 @@ on the RTL and on the netlists. No phase under 3.75 ns reached a tile clock
 pin or a frame-buffer clock pin, and all 36 frames matched the model. It runs
 without delays, so the tree's duty-cycle distortion above is not in it.
 
+Frame range in the header
+-------------------------
+
+From release 1.1, bit 6 of a frame's header word tells you the range in
+which the frame was taken: 0 for short range (bins of hclk_a cycles, 100 per
+laser period) and 1 for long range (bins of hclk_b cycles, 200 per laser
+period). Bits [5:0] stay 0. Release 1.0 reads 0 in bit 6 in both ranges, so
+read the bit only where your integration knows that it has release 1.1 (the
+Foxtrot-HMG interface, section Readout, Words).
+
+The bit is range_sel as the block sees it two to three core cycles before the
+frame's FRAME_END, so with the range-switch rules above it is the range of the
+whole frame window. A frame that is still merging or waiting in a bank keeps
+its bit when range_sel switches in the gap after it. The first frame after
+rst_n, and after power-up, carries its own range. A change of range_sel
+inside a frame leaves that frame's bit undefined, as the frame itself is.
+
+range_sel now also feeds a two-flop synchronizer on the core clock, which
+adds one flop input to its load. Ports, pins, outline, power grid, placement
+and clock trees are those of release 1.0: the change is a functional ECO on
+the routed top, described in the Foxtrot-HMG specification, section Release
+1.1 ECO, and in the ECO's run record (``runs/hmg_top_eco1.rst``). The eight
+new registers are scan flops on chain 0, which grows from 3,027 to 3,035
+flops, so a scan pattern set for release 1.0 does not fit release 1.1.
+
 Resets and scan
 ===============
 

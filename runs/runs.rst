@@ -44,6 +44,7 @@ Run   Stage reached                 WNS / TNS (ns)   Long WNS  Hold (ns) Overflo
 11    GDS, whole sign-off PASS      +1.203 / 0       +1.831    +0.074    50               0          5,032,565
 12    GDS, whole sign-off PASS      +1.194 / 0       +1.835    +0.045    54               0          5,032,037
 13    make signoff PASS             +1.463 / 0       +1.666    +0.041    64               0          5,032,852
+ECO 1 make signoff PASS, ECO on 13  +1.459 / 0       +1.666    +0.037    not rerun        0          5,034,022
 ===== ============================= ================ ========= ========= ================ ========== ===========
 
 Top figures up to run 8 are the flow's own after global-route repair. Run 10's are the sign-off's (setup and
@@ -52,6 +53,8 @@ its flat timing meets too (short range +0.497 ns setup, shift +0.053 ns hold at 
 hmg_top_run11_signoff.txt. Run 12 adds the gates that hold the scan outputs low outside test (0cc5abd, 132603f);
 excerpt in hmg_top_run12_signoff.txt. Run 13 rounds the tile positions down so that every channel is within 40 um
 (top_channels.rst), and is the layout of release 1.0 (make_signoff_ec3a6c4.txt, release_1.0.txt).
+ECO run 1 is release 1.1's top: the functional ECO that adds the range bit, made by make eco-top on run 13's
+database (hmg_top_eco1.rst). Only its 184 touched nets were routed again, so it has no overflow figure of its own.
 
 Records
 -------
@@ -116,3 +119,15 @@ Each record is a file under runs/, named in the last column.
    * - ECO top on top run 13 and tile run 9
      - Release 1.1 testbench, the range bit at every level, and the ECO's function checks
      - runs/eco1_tests.rst
+   * - ECO top run 1 on top run 13
+     - The release 1.1 ECO: plan, cells and nets, timing before and after, and sign-off
+     - runs/hmg_top_eco1.rst
+   * - ECO top run 1
+     - Insertion and skew of every tree by mode, from make eco-clock-trees
+     - runs/clock_trees_eco1.rst
+   * - ECO top run 1 and tile run 9
+     - The whole make signoff run of release 1.1
+     - runs/make_signoff_RELEASE_COMMIT.txt
+   * - ECO top run 1 and tile run 9
+     - The release runs of release 1.1
+     - runs/release_1.1.txt

@@ -28,3 +28,18 @@ hmg_top,setup_slack_ns,1.46322
 hmg_top,synth_cells,13597
 hmg_top,timed_endpoints,26158
 hmg_top,wire_length_um,1.22481e+06
+hmg_top_eco1,bench_events_per_cycle,16
+hmg_top_eco1,bench_list_cycles,549
+hmg_top_eco1,cell_area_um2,345841
+hmg_top_eco1,core_area_um2,7.56916e+06
+hmg_top_eco1,die_area_um2,7.69748e+06
+hmg_top_eco1,excepted_endpoints,1098
+hmg_top_eco1,exceptions,26
+hmg_top_eco1,hold_slack_ns,0.036792
+hmg_top_eco1,max_delays_ns,57.5
+hmg_top_eco1,period_ns,7.5
+hmg_top_eco1,power_mw,122.509
+hmg_top_eco1,setup_slack_ns,1.45847
+hmg_top_eco1,synth_cells,13676
+hmg_top_eco1,timed_endpoints,26220
+hmg_top_eco1,wire_length_um,1.2386e+06

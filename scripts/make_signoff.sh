@@ -129,7 +129,7 @@ if [ $built = yes ]; then
   extra=()
   for level in hmg_tile hmg_top_eco1; do
     jobs=$TILE_DRC_JOBS
-    [ $level = hmg_top ] && jobs=$TOP_DRC_JOBS
+    [ $level != hmg_tile ] && jobs=$TOP_DRC_JOBS
     copy=$OUT/extra_rules_$level.toml
     if extra_rules_config signoff/$level.toml "$copy"; then
       run_drc extra-drc-$level "$copy" build/signoff/extra_rules_$level -j "$jobs" &

@@ -223,8 +223,10 @@ Use the insertion below to balance the tier's trees against the eight
 blocks. It runs from the block's clock port through the glitch-free muxes to
 the clock pins of the registers and SRAMs, taken midway between early and
 late arrival, from the flat timing of top run 13 with every tile's netlist
-and parasitics. The per-tile and per-mode figures are in clock_trees.rst in
-the hand-off results.
+and parasitics. The per-tile and per-mode figures are in the hand-off
+results, clock_trees.rst for release 1.0 and clock_trees_eco1.rst for
+release 1.1, whose trees differ only by the ECO's eight new leaves (skew
+0.423 ns against 0.420 ns).
 
 .. list-table::
    :header-rows: 1
@@ -321,11 +323,13 @@ more, with or without a switch. The block's busy time is 272 cycles, and the
 8 cycles between the two cover the core clock edges that a switch can take
 from the tree. The tree stops for at most about 45 ns during a switch.
 
-The mode-switch simulation (mode_switch.rst in the hand-off results) goes
-from short range to long range and back 34 times under 16 events per cycle,
-on the RTL and on the netlists. No phase under 3.75 ns reached a tile clock
-pin or a frame-buffer clock pin, and all 36 frames matched the model. It runs
-without delays, so the tree's duty-cycle distortion above is not in it.
+The mode-switch simulation goes from short range to long range and back 34
+times under 16 events per cycle, on the RTL and on the netlists. No phase
+under 3.75 ns reached a tile clock pin or a frame-buffer clock pin. In
+release 1.1 all 37 frames matched the model and carried the range bit of the
+range in which they were taken (eco1_tests.rst in the hand-off results), and
+in release 1.0 all 36 frames matched (mode_switch.rst). It runs without
+delays, so the tree's duty-cycle distortion above is not in it.
 
 Frame range in the header
 -------------------------
@@ -562,8 +566,8 @@ Hand-off views
 ``build/handoff/``, one folder a level, from the built layouts of one
 release. It never runs the layout flow. It stops with a message when a built
 file is missing, when the tile views in ``build/tile/abstract/`` are not the
-ones that the top was laid out with, or when either added result
-(``runs/mode_switch.rst``, ``runs/clock_trees.rst``) is missing. On the build
+ones that the top was laid out with, or when a record of the release is
+missing. On the build
 machine it takes about 3.5 minutes from an empty folder, most of it in the
 timing sessions of the view check, and under a second when nothing has
 changed.
@@ -624,8 +628,11 @@ made from. A change of release rewrites every file that depends on the top.
        corners (nine files), for example hmg_top_scan_shift_fast.lib.
    * - LEVEL_short_range.sdc, LEVEL_long_range.sdc, LEVEL_scan_shift.sdc
      - Constraints of each mode, standalone.
-   * - results/mode_switch.rst, results/clock_trees.rst
-     - The mode-switch simulation and the insertion and skew report.
+   * - results/\*.rst
+     - The release's records. Release 1.1: eco1_tests.rst (range switch,
+       four-state and power-up shift at every level), clock_trees_eco1.rst
+       (insertion and skew) and hmg_top_eco1.rst (the ECO run). Release 1.0:
+       mode_switch.rst and clock_trees.rst.
    * - MANIFEST.txt
      - The release and its layouts on lines that begin with ``#``, then the
        SHA-256, size in bytes and path of every other file.

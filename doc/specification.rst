@@ -1233,7 +1233,7 @@ bank's range register.
        flops. Its scan enable comes from the nearest scan-enable net.
    * - Fanout
      - An old net that the new loads would take over 8 loads gets a buffer
-       for the new loads and the old loads nearest them.
+       that drives every new load, so its old paths see one pin more.
    * - range_sel
      - The new synchronizer is one more endpoint of range_sel. The existing
        bound of one hclk_a or hclk_b period from range_sel and its hold

@@ -127,7 +127,7 @@ Each record is a file under runs/, named in the last column.
      - runs/clock_trees_eco1.rst
    * - ECO top run 1 and tile run 9
      - The whole make signoff run of release 1.1
-     - runs/make_signoff_RELEASE_COMMIT.txt
+     - runs/make_signoff_adb94b6.txt
    * - ECO top run 1 and tile run 9
      - The release runs of release 1.1
      - runs/release_1.1.txt

@@ -11,17 +11,11 @@ passed=0
 failed=0
 summary=()
 
-# Run one step, keep its log and report the outcome with its time
-step() {
-  local name=$1
-  shift
+# Count a finished step and report its outcome with its time
+record_step() {
+  local name=$1 status=$2 seconds=$3
   local log=$LOGS/$name.log
-  local start=$SECONDS
-  echo "== $name: $*"
-  "$@" > "$log" 2>&1 < /dev/null
-  local status=$?
-  local seconds=$((SECONDS - start))
-  if [ $status -eq 0 ]; then
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     summary+=("$(printf '%-22s PASS %5d s' "$name" "$seconds")")
     echo "== $name: PASS in $seconds s"
@@ -31,6 +25,40 @@ step() {
     tail -n 25 "$log" | sed 's/^/   /'
     echo "== $name: FAIL (exit $status) in $seconds s, log $log"
   fi
+}
+
+# Run one step, keep its log and report it
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: $*"
+  "$@" > "$LOGS/$name.log" 2>&1 < /dev/null
+  local status=$?
+  record_step "$name" "$status" $((SECONDS - start))
+}
+
+# Start a step beside others; finish_step waits for it and reports it
+declare -A started
+start_step() {
+  local name=$1
+  shift
+  echo "== $name: $* (beside other steps)"
+  rm -f "$LOGS/$name.status"
+  (
+    begin=$SECONDS
+    "$@" > "$LOGS/$name.log" 2>&1 < /dev/null
+    echo "$? $((SECONDS - begin))" > "$LOGS/$name.status"
+  ) &
+  started[$name]=$!
+}
+
+finish_step() {
+  local name=$1
+  local status=1 seconds=0
+  wait "${started[$name]}"
+  read -r status seconds < "$LOGS/$name.status" || echo "no outcome written for $name" >> "$LOGS/$name.log"
+  record_step "$name" "$status" "$seconds"
 }
 
 # Pass a sign-off run on SIGNOFF PARTIAL or SIGNOFF OPEN with exit 0
@@ -53,17 +81,20 @@ signoff_step() {
 # Python tests of the model and scripts
 step pytest "$PYTEST_PYTHON" -m pytest -q model tests
 
-# Testbench, coverage and mutants of the top and of the tile
-step top-function signoff_step signoff/hmg_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
-step tile-function signoff_step signoff/hmg_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function
-
 # Release 1.1 sources, patched into their copy, with the patched model's tests and the ECO configuration's testbench
 eco_function() {
   make eco-sources &&
     "$PYTEST_PYTHON" -m pytest -q -p no:cacheprovider build/eco1/src/model &&
     signoff_step signoff/hmg_top_eco1.toml --only lock,design,bench --out build/ci/eco_function
 }
-step eco-function eco_function
+
+# Testbench, coverage and mutants of the top and of the tile, and the ECO's testbench, side by side at 4 jobs each
+start_step top-function signoff_step signoff/hmg_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
+start_step tile-function signoff_step signoff/hmg_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function
+start_step eco-function eco_function
+finish_step top-function
+finish_step tile-function
+finish_step eco-function
 
 # Tile through global placement with its checks, then its equivalence to the RTL
 step ci-flow make ci-flow

@@ -113,10 +113,10 @@ The checks that every change must pass run with
 which runs the Python tests, the function sign-off of both levels with mutants, the release 1.1 patches with the
 patched model's tests and the ECO configuration's lock, design and testbench checks, the tile through global placement
 with its constraint, macro and supply checks, the equivalence proof and its self-test, the early sign-off of both
-levels, the top through global placement and the floorplan check. It ends with a line `N passed, N failed`. On a fresh
-clone with an empty HOME (`.ci/run`) it took 16.5 minutes at `057db86`, 19 minutes at `ec3a6c4` and 23.7 minutes at
-`1ed4cec`, the last two beside other runs (at `1ed4cec` beside the release runs and an extra-rules DRC). The release
-1.1 step took 285 s of it.
+levels, the top through global placement and the floorplan check. The three function sign-offs run side by side. It
+ends with a line `N passed, N failed`. On a fresh clone with an empty HOME (`.ci/run`) on an idle machine it took 10.8
+minutes at `a28922e`, the top's function sign-off (497 s) being the longest step. With the three one after another it had
+taken 24 minutes at `bd484ed`.
 
     make signoff
 

@@ -311,5 +311,5 @@ antenna-strict-selftest: $(ANTENNA_DECK)
 	  echo "$@: FAIL (the markers passed a ratio bound of 1)"; exit 1; fi
 	@echo "$@: PASS (both gates marked, the late diode's too, and a ratio bound of 1 fails on them)"
 
-# Release 1.1 ECO
+# Functional ECOs of releases 1.1 and 1.2
 include flow/eco/eco.mk

@@ -1,23 +1,56 @@
-# Release 1.1 ECO on the routed release 1.0 top
+# Functional ECOs on the routed top
 
-ECO := $(BUILD)/eco1
+# Build the newest release unless ECO_RELEASE names another. Each release starts from the previous one's final
+# top, so release 1.2 needs release 1.1's built first.
+ECO_RELEASE ?= 1.2
+ECO_RELEASES := 1.1 1.2
+ifeq ($(filter $(ECO_RELEASE),$(ECO_RELEASES)),)
+$(error ECO_RELEASE=$(ECO_RELEASE) is none of $(ECO_RELEASES))
+endif
+
+# Patches of each release, in the order they apply, and the patches whose runs show the previous release's faults
+ECO_PATCHES_1.1 := eco/10-range-header-rtl.patch eco/20-range-header-bench.patch
+ECO_PATCHES_1.2 := $(ECO_PATCHES_1.1) eco/30-busy-after-reset-rtl.patch
+ECO_PREVIOUS_PATCHES_1.1 := eco/20-range-header-bench.patch
+ECO_PREVIOUS_PATCHES_1.2 := $(filter-out eco/30-busy-after-reset-rtl.patch,$(ECO_PATCHES_1.2))
+ECO_PREVIOUS_1.1 := 1.0
+ECO_PREVIOUS_1.2 := 1.1
+
+# Database each release starts from, and the scan stitch log with its chain lengths
+ECO_NAME_1.1 := eco1
+ECO_NAME_1.2 := eco2
+ECO_BASE_1.1 := $(TOP_RESULTS)/6_final.odb
+ECO_BASE_1.2 := $(BUILD)/eco1/final.odb
+ECO_BASE_STITCH_1.1 := $(TOP_BUILD)/logs/ihp-sg13g2/hmg_top/base/3_3_place_gp.log
+ECO_BASE_STITCH_1.2 := $(BUILD)/eco1/logs/eco_stitch.log
+ECO_BASE_BUILD_1.1 := make gds-top
+ECO_BASE_BUILD_1.2 := make eco-top ECO_RELEASE=1.1
+
+ECO_NAME := $(ECO_NAME_$(ECO_RELEASE))
+ECO_PATCHES := $(ECO_PATCHES_$(ECO_RELEASE))
+ECO_BASE := $(ECO_BASE_$(ECO_RELEASE))
+ECO := $(BUILD)/$(ECO_NAME)
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb tests model
 
 .PHONY: eco-sources
 
-# Copy the released sources and apply the patches, in name order
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tests/*.sv model/*.py)
-	@test -n "$(ECO_PATCHES)" || { echo "eco-sources: FAIL (no patch in eco/)"; exit 1; }
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(abspath $(ECO_PATCHES)); do \
+# Copy the sources of release 1.0 into a folder and apply a list of patches in order
+define apply_patches
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(ECO_COPIED) $(1)/
+	for patch in $(abspath $(2)); do \
 	  echo "eco-sources: applying $$(basename $$patch)"; \
-	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $$patch || \
+	  patch -d $(1) -p1 --forward --no-backup-if-mismatch --quiet < $$patch || \
 	    { echo "eco-sources: FAIL ($$(basename $$patch) does not apply)"; exit 1; }; \
 	done
+endef
+
+# Copy the released sources and apply the release's patches
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tests/*.sv model/*.py)
+	@for patch in $(ECO_PATCHES); do test -f $$patch || { echo "eco-sources: FAIL (missing $$patch)"; exit 1; }; done
+	$(call apply_patches,$(ECO_SRC),$(ECO_PATCHES))
 	sha256sum $(ECO_PATCHES) > $@
 
 eco-sources: $(ECO_SRC)/applied
@@ -39,10 +72,9 @@ $(ECO_NETLIST): $(ECO)/synth/rtl.sha $(TOP_SDC) | top-tool-hooks top-tile-views
 	mkdir -p $(dir $@)
 	$(call synth_netlist,hmg_top,$(ECO_TOP_RTL),$(TOP_SDC),$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),$@)
 
-# Connectivity of the new netlist and of the routed release 1.0 top, and the plan that joins them
+# Connectivity of the new netlist and of the routed start, and the plan that joins them
 ECO_PLAN := $(ECO)/plan
-ECO_BASE := $(TOP_RESULTS)/6_final.odb
-ECO_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/hmg_top/eco1
+ECO_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/hmg_top/$(ECO_NAME)
 ECO_LOGS := $(ECO)/logs
 ECO_DUMP_LEFS := $(TOP_SYNTH_LEFS)
 ECO_DUMP_LIBS := $(TOP_SYNTH_LIBS)
@@ -53,50 +85,51 @@ $(ECO_PLAN)/new.tsv: $(ECO_NETLIST) flow/eco/dump_netlist.tcl
 	  ECO_DUMP_OUT=$(abspath $@) $(PNR_BATCH) flow/eco/dump_netlist.tcl > $(ECO_LOGS)/dump_new.log 2>&1
 
 $(ECO_PLAN)/old.tsv: $(ECO_BASE) flow/eco/dump_netlist.tcl
-	@test -f $(ECO_BASE) || { echo "eco: FAIL (missing $(ECO_BASE), run make gds-top first)"; exit 1; }
+	@test -f $(ECO_BASE) || { echo "eco: FAIL (missing $(ECO_BASE), run $(ECO_BASE_BUILD_$(ECO_RELEASE)) first)"; exit 1; }
 	@mkdir -p $(ECO_PLAN) $(ECO_LOGS)
 	ECO_DUMP_ODB=$(ECO_BASE) ECO_DUMP_OUT=$(abspath $@) $(PNR_BATCH) flow/eco/dump_netlist.tcl > $(ECO_LOGS)/dump_old.log 2>&1
 
 $(ECO_PLAN)/edits.tcl: $(ECO_PLAN)/new.tsv $(ECO_PLAN)/old.tsv flow/eco/plan_eco.py
 	@mkdir -p $(ECO_LOGS)
 	$(PYTHON) flow/eco/plan_eco.py --new $(ECO_PLAN)/new.tsv --old $(ECO_PLAN)/old.tsv --tcl $@ \
-	  --report $(ECO_PLAN)/plan.tsv | tee $(ECO_LOGS)/plan.log
+	  --report $(ECO_PLAN)/plan.tsv --prefix $(ECO_NAME) --release $(ECO_RELEASE) | tee $(ECO_LOGS)/plan.log
 
 .PHONY: eco-plan eco-top
 eco-plan: $(ECO_PLAN)/edits.tcl
 
-# Edit, legalize and route the routed top, then the flow's final report and GDS on the result
+# Edit, legalize and route the routed start, then the flow's final report and GDS on the result
 eco-top: $(ECO)/final.odb
 
 $(ECO)/final.odb: $(ECO_PLAN)/edits.tcl flow/eco/eco_top.tcl | top-tool-hooks
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(TOP_FLOW) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(abspath flow/eco/eco_top.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_INPUT_ODB=$(ECO_BASE) ECO_EDITS=$(abspath $(ECO_PLAN)/edits.tcl) \
+	$(TOP_FLOW) FLOW_VARIANT=$(ECO_NAME) run RUN_SCRIPT=$(abspath flow/eco/eco_top.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_INPUT_ODB=$(abspath $(ECO_BASE)) ECO_EDITS=$(abspath $(ECO_PLAN)/edits.tcl) \
 	  ECO_REROUTED=$(abspath $(ECO_LOGS)/rerouted.txt) > $(ECO_LOGS)/eco.log 2>&1 || \
 	  { tail -n 20 $(ECO_LOGS)/eco.log; echo "eco: FAIL (see $(ECO_LOGS)/eco.log)"; exit 1; }
 	grep "^ECO" $(ECO_LOGS)/eco.log
-	$(TOP_FLOW) FLOW_VARIANT=eco1 do-6_report do-gds > $(ECO_LOGS)/finish.log 2>&1 || \
+	$(TOP_FLOW) FLOW_VARIANT=$(ECO_NAME) do-6_report do-gds > $(ECO_LOGS)/finish.log 2>&1 || \
 	  { tail -n 20 $(ECO_LOGS)/finish.log; echo "eco: FAIL (see $(ECO_LOGS)/finish.log)"; exit 1; }
-	TOP_ODB=$(ECO_RESULTS)/6_final.odb TOP_DEF=$(abspath $(ECO)/hmg_top_eco1.def) \
+	TOP_ODB=$(ECO_RESULTS)/6_final.odb TOP_DEF=$(abspath $(ECO)/hmg_top_$(ECO_NAME).def) \
 	  $(PNR_BATCH) $(TOP_DIR)/write_def.tcl > $(ECO_LOGS)/def.log 2>&1
-	cp $(ECO_RESULTS)/6_final.gds $(ECO)/hmg_top_eco1.gds
+	cp $(ECO_RESULTS)/6_final.gds $(ECO)/hmg_top_$(ECO_NAME).gds
 	$(call eco_stitch_log)
 	cp $(ECO_RESULTS)/6_final.odb $@
 
-# Chain lengths of the ECO netlist: release 1.0's, plus the registers that the plan stitched into the core chain
+# Chain lengths of the ECO netlist: the start's, plus the registers that the plan stitched into the core chain
 define eco_stitch_log
-	@added=$$(grep -c "^chain" $(ECO_PLAN)/plan.tsv); \
-	sed -n 's/^Scan stitch: chain \([01]\) .*/&/p' $(TOP_BUILD)/logs/ihp-sg13g2/hmg_top/base/3_3_place_gp.log | \
+	@added=$$(awk '/^chain/ { count++ } END { print count + 0 }' $(ECO_PLAN)/plan.tsv); \
+	sed -n 's/^Scan stitch: chain \([01]\) .*/&/p' $(ECO_BASE_STITCH_$(ECO_RELEASE)) | \
 	  awk -v added=$$added '/chain 0 /{ $$(NF-3) = $$(NF-3) + added } { print }' > $(ECO_LOGS)/eco_stitch.log
 	@cat $(ECO_LOGS)/eco_stitch.log
 endef
 
 # The top's judging targets, pointed at the ECO layout
-ECO_TOP_VARS := TOP_FINAL_DEF=$(abspath $(ECO))/hmg_top_eco1.def TOP_PLACED_DEF=$(abspath $(ECO))/hmg_top_eco1.def \
-  TOP_FINAL_V=$(ECO_RESULTS)/6_final.v TOP_SPEF=$(abspath $(ECO))/hmg_top_eco1.spef TOP_FLAT=$(abspath $(ECO))/flat \
-  TOP_CLOCK_TABLE=runs/clock_trees_eco1.rst
+ECO_TOP_VARS := TOP_FINAL_DEF=$(abspath $(ECO))/hmg_top_$(ECO_NAME).def \
+  TOP_PLACED_DEF=$(abspath $(ECO))/hmg_top_$(ECO_NAME).def TOP_FINAL_V=$(ECO_RESULTS)/6_final.v \
+  TOP_SPEF=$(abspath $(ECO))/hmg_top_$(ECO_NAME).spef TOP_FLAT=$(abspath $(ECO))/flat \
+  TOP_CLOCK_TABLE=runs/clock_trees_$(ECO_NAME).rst
 
 .PHONY: eco-extract eco-flat-timing eco-clock-report eco-clock-trees eco-channels eco-cut-tracks eco-check-floorplan
 eco-extract eco-flat-timing eco-clock-report eco-clock-trees eco-channels eco-cut-tracks eco-check-floorplan: \
@@ -107,11 +140,11 @@ eco-extract eco-flat-timing eco-clock-report eco-clock-trees eco-channels eco-cu
 # Stricter antenna deck on the ECO top
 .PHONY: eco-antenna-strict
 eco-antenna-strict: $(ANTENNA_DECK) $(ECO)/final.odb
-	@echo "$@: running, log in $(ANTENNA)/hmg_top_eco1.log"
-	/usr/bin/time -f "elapsed %e s" $(ANTENNA_RUN) -rd input=$(abspath $(ECO)/hmg_top_eco1.gds) -rd topcell=hmg_top \
-	  -rd report=$(abspath $(ANTENNA)/hmg_top_eco1.lyrdb) > $(ANTENNA)/hmg_top_eco1.log 2>&1
-	$(PYTHON) scripts/antenna_markers.py $(ANTENNA)/hmg_top_eco1.lyrdb --def $(ECO)/hmg_top_eco1.def \
-	  --block-lef $(TILE)/abstract/hmg_tile.lef $(ANTENNA_ALLOW) | tee $(ANTENNA)/hmg_top_eco1_markers.txt
+	@echo "$@: running, log in $(ANTENNA)/hmg_top_$(ECO_NAME).log"
+	/usr/bin/time -f "elapsed %e s" $(ANTENNA_RUN) -rd input=$(abspath $(ECO)/hmg_top_$(ECO_NAME).gds) -rd topcell=hmg_top \
+	  -rd report=$(abspath $(ANTENNA)/hmg_top_$(ECO_NAME).lyrdb) > $(ANTENNA)/hmg_top_$(ECO_NAME).log 2>&1
+	$(PYTHON) scripts/antenna_markers.py $(ANTENNA)/hmg_top_$(ECO_NAME).lyrdb --def $(ECO)/hmg_top_$(ECO_NAME).def \
+	  --block-lef $(TILE)/abstract/hmg_tile.lef $(ANTENNA_ALLOW) | tee $(ANTENNA)/hmg_top_$(ECO_NAME)_markers.txt
 
 # Range switch, four-state and power-up shift benches on the patched sources, at every level of the top
 # The database goes by its absolute path, which no rule here names, so the benches read it and never start the ECO stage.
@@ -137,22 +170,20 @@ $(addprefix eco-,$(ECO_BENCHES)): $(ECO_SRC)/applied
 eco-bench-%: $(ECO_SRC)/applied
 	+$(ECO_SIM) TOP_BENCH=$(ECO)/top_bench top-bench-$*
 
-# Release 1.1 benches on release 1.0's RTL, whose header bit 6 stays 0 in long range, so every range check fails there
-ECO_ON_RELEASE := $(ECO)/on_release_1.0
+# The release's benches on the previous release's RTL, where the runs of its fault fail
+ECO_ON_RELEASE := $(ECO)/on_release_$(ECO_PREVIOUS_$(ECO_RELEASE))
+ECO_ON_RELEASE_PATCHES := $(ECO_PREVIOUS_PATCHES_$(ECO_RELEASE))
 
-$(ECO_ON_RELEASE)/copied: $(ECO_SRC)/applied $(wildcard rtl/*.sv)
-	rm -rf $(ECO_ON_RELEASE)
-	mkdir -p $(ECO_ON_RELEASE)
-	cp -r rtl $(ECO_ON_RELEASE)/
-	cp -r $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_ON_RELEASE)/
-	touch $@
+$(ECO_ON_RELEASE)/applied: $(ECO_SRC)/applied $(ECO_ON_RELEASE_PATCHES)
+	$(call apply_patches,$(ECO_ON_RELEASE),$(ECO_ON_RELEASE_PATCHES))
+	sha256sum $(ECO_ON_RELEASE_PATCHES) > $@
 
-eco-on-release-bench-%: $(ECO_ON_RELEASE)/copied
+eco-on-release-bench-%: $(ECO_ON_RELEASE)/applied
 	+$(MAKE) --no-print-directory SIM_SRC=$(ECO_ON_RELEASE) TOP_BENCH=$(ECO_ON_RELEASE)/top_bench top-bench-$*
 
 .PHONY: eco-on-release-mode-switch eco-on-release-four-state
-eco-on-release-mode-switch: $(ECO_ON_RELEASE)/copied
+eco-on-release-mode-switch: $(ECO_ON_RELEASE)/applied
 	+$(MAKE) --no-print-directory SIM_SRC=$(ECO_ON_RELEASE) MODE_SWITCH=$(ECO_ON_RELEASE)/mode_switch mode-switch-rtl
 
-eco-on-release-four-state: $(ECO_ON_RELEASE)/copied
+eco-on-release-four-state: $(ECO_ON_RELEASE)/applied
 	+$(MAKE) --no-print-directory SIM_SRC=$(ECO_ON_RELEASE) GATE=$(ECO_ON_RELEASE)/gate four-state-rtl

@@ -1,4 +1,4 @@
-# Release 1.1 ECO on the routed top
+# Functional ECO on the routed top
 
 read_db $::env(ECO_INPUT_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -35,6 +35,7 @@ set before [::net_pins $block]
 global_route -start_incremental
 
 # Apply the planned edits
+set ::eco_renames {}
 source $::env(ECO_EDITS)
 
 # New cells planned inside the readout fence join its group, as the flow's late cells do
@@ -83,6 +84,15 @@ set out [open $::env(ECO_REROUTED) w]
 puts $out [join [lsort $rerouted] "\n"]
 close $out
 puts "ECO: [llength $rerouted] nets to route again, listed in $::env(ECO_REROUTED)"
+
+# Rename the swapped registers now, so that their clock, reset and scan nets keep their wires
+foreach pair $::eco_renames {
+  lassign $pair old_name new_name
+  if {![[$block findInst $old_name] rename $new_name]} {
+    error "ECO: cannot rename $old_name to $new_name"
+  }
+  puts "ECO: $old_name is now $new_name"
+}
 
 # Route the touched nets and repair their antennas
 global_route -end_incremental

@@ -7,7 +7,6 @@ import re
 import sys
 from collections import defaultdict
 
-PREFIX = "eco1"
 SEQUENTIAL = re.compile(r"^sg13g2_(s?dfrbpq?_|dl[lh]|s?lgcp)")
 MACRO = re.compile(r"^(RM_|hmg_tile)")
 BUFFER = re.compile(r"^sg13g2_buf_")
@@ -73,9 +72,31 @@ def tcl(name):
     return "{" + name + "}"
 
 
-def find_changes(new, old):
+REGISTER_NAME = re.compile(r"^(?P<base>.*)\$_(?P<kind>DFFE?)_(?P<clock>[PN])(?P<reset>[PN])(?P<value>[01])(?P<enable>[PN]?)_$")
+
+
+def find_swaps(new, old):
+    """Registers whose reset value changed: the new name, by the layout's name of the same register."""
+    old_by_base = {}
+    for inst in old.cells:
+        match = REGISTER_NAME.match(inst)
+        if match and old.is_boundary(inst) and inst not in new.cells:
+            old_by_base[match["base"]] = (inst, match)
+    swaps = {}
+    for inst in new.cells:
+        match = REGISTER_NAME.match(inst)
+        if not match or not new.is_boundary(inst) or inst in old.cells or match["base"] not in old_by_base:
+            continue
+        old_inst, old_match = old_by_base[match["base"]]
+        same = all(match[field] == old_match[field] for field in ("kind", "clock", "reset", "enable"))
+        if same and match["value"] != old_match["value"]:
+            swaps[inst] = old_inst
+    return swaps
+
+
+def find_changes(new, old, swaps):
     """New registers, and every register or macro pin whose cone reads one."""
-    added = sorted(inst for inst in new.cells if new.is_boundary(inst) and inst not in old.cells)
+    added = sorted(inst for inst in new.cells if new.is_boundary(inst) and inst not in old.cells and inst not in swaps)
     for inst in added:
         if MACRO.match(new.cells[inst]["master"]):
             sys.exit(f"plan: FAIL (new macro {inst} cannot be added by an ECO)")
@@ -230,6 +251,8 @@ def main():
     parser.add_argument("--old", required=True, help="dump of the routed layout")
     parser.add_argument("--tcl", required=True, help="edit script to write")
     parser.add_argument("--report", required=True, help="plan report to write")
+    parser.add_argument("--prefix", required=True, help="name prefix of the new cells and nets (eco1)")
+    parser.add_argument("--release", required=True, help="release that the edits make (1.1)")
     args = parser.parse_args()
 
     progress(f"reading {args.new} and {args.old}")
@@ -237,12 +260,16 @@ def main():
     old = Netlist(args.old)
 
     # Find what changed
-    added, endpoints = find_changes(new, old)
+    swaps = find_swaps(new, old)
+    progress(f"{len(swaps)} registers change their reset value")
+    added, endpoints = find_changes(new, old, swaps)
     progress(f"{len(added)} new registers, {len(endpoints)} changed endpoints")
     for inst, pin in endpoints:
         if inst == "port":
             sys.exit(f"plan: FAIL (output port {pin} changed; the plan handles register and macro inputs only)")
-        if inst not in added and inst not in old.cells:
+        if inst in swaps:
+            sys.exit(f"plan: FAIL ({inst} changes its reset value and reads changed logic, which the plan does not join)")
+        if inst not in added and swaps.get(inst, inst) not in old.cells:
             sys.exit(f"plan: FAIL (endpoint {inst} is in neither the layout nor the new registers)")
 
     # Reuse the layout's logic wherever a new net has the same structure as an old one
@@ -263,12 +290,12 @@ def main():
     # Name the new cells and nets
     cell_name = {inst: inst for inst in added}
     for index, inst in enumerate(cone):
-        cell_name[inst] = f"{PREFIX}_cell{index}"
+        cell_name[inst] = f"{args.prefix}_cell{index}"
     net_name = {}
     for inst in added + cone:
         for pin in new.outputs(inst):
             net = new.pins[inst][pin]
-            net_name[net] = f"{PREFIX}_net{len(net_name)}"
+            net_name[net] = f"{args.prefix}_net{len(net_name)}"
 
     # Map every source net to the layout: registers and macros by name, ports by name, ties by value
     source_tree = {}
@@ -289,6 +316,7 @@ def main():
             ties[net] = new.cells[inst]["master"]
             continue
         else:
+            inst = swaps.get(inst, inst)
             if inst not in old.cells or pin not in old.pins[inst]:
                 sys.exit(f"plan: FAIL (source {inst}/{pin} has no match in the layout)")
             old_net = old.pins[inst][pin]
@@ -317,7 +345,7 @@ def main():
             if endpoint in old.cells and endpoint not in added:
                 if new.pins[endpoint].get(pin) in [new.pins[inst][out] for out in new.outputs(inst)]:
                     anchors[inst].append((old.cells[endpoint]["x"], old.cells[endpoint]["y"]))
-    every_anchor = [place for places in anchors.values() for place in places]
+    every_anchor = [place for places in anchors.values() for place in places] or [(0, 0)]
     centre = (sum(x for x, _ in every_anchor) / len(every_anchor), sum(y for _, y in every_anchor) / len(every_anchor))
     place = {inst: (sum(x for x, _ in anchors[inst]) / len(anchors[inst]), sum(y for _, y in anchors[inst]) / len(anchors[inst]))
              if anchors[inst] else centre for inst in new_cells}
@@ -390,7 +418,7 @@ def main():
                     break
                 net = old.pins[driver[0]][inputs[0]]
 
-    lines = ["# Generated by flow/eco/plan_eco.py: edits of the release 1.1 ECO", "",
+    lines = [f"# Generated by flow/eco/plan_eco.py: edits of the release {args.release} ECO", "",
              "set block [ord::get_db_block]", "set db [ord::get_db]", ""]
     report = []
     created_nets = set()
@@ -406,6 +434,46 @@ def main():
 
     # New loads on each old net, with the reference and place of each pin
     new_loads = defaultdict(list)
+
+    # Swap each register whose reset value changed: invert its data in and out, and give it the new name once its
+    # nets are routed. Synthesis builds a register that resets to 1 from the reset flop between two inverters, so
+    # the cell, its place, clock leaf and chain stay, and the scan path (SCD to Q) keeps the stored bit as it is.
+    lines.append("# Swap the registers whose reset value changed")
+    swap_count = 0
+    for new_inst, old_inst in sorted(swaps.items()):
+        cell = old.cells[old_inst]
+        x, y = cell["x"], cell["y"]
+        if not SEQUENTIAL.match(cell["master"]) or "D" not in old.pins[old_inst] or "Q" not in old.pins[old_inst]:
+            sys.exit(f"plan: FAIL ({old_inst} is no flop with D and Q, so its reset value cannot be swapped)")
+        data_net = old.pins[old_inst]["D"]
+        state_net = old.pins[old_inst]["Q"]
+        moved = [(inst, pin) for inst, pin in old.loads[state_net] if pin != "SCD"]
+        if any(inst == "port" for inst, _ in moved):
+            sys.exit(f"plan: FAIL ({old_inst} drives a port, which the plan does not invert)")
+        swap = f"$eco_swap({swap_count})"
+        lines.append(f"set eco_swap({swap_count}) [$block findInst {tcl(old_inst)}]")
+        lines.append(f"lappend ::eco_renames [list {tcl(old_inst)} {tcl(new_inst)}]")
+        for side in ("d", "q"):
+            inverter = f"{args.prefix}_swap{swap_count}_{side}"
+            lines.append(f"set eco_cell({inverter}) [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] {tcl(inverter)}]")
+            lines.append(f"$eco_cell({inverter}) setLocation {x} {y}")
+            lines.append(f"$eco_cell({inverter}) setPlacementStatus PLACED")
+            report.append(f"add\t{inverter}\tsg13g2_inv_1\t{side.upper()} of {new_inst}\t{x}\t{y}")
+        data_inverted = f"{args.prefix}_swapnet{swap_count}_d"
+        state_inverted = f"{args.prefix}_swapnet{swap_count}_q"
+        lines.append(f"[$eco_cell({args.prefix}_swap{swap_count}_d) findITerm A] connect {old_net_ref(data_net)}")
+        lines.append(f"[{swap} findITerm D] disconnect")
+        lines.append(f"[{swap} findITerm D] connect {net_ref(data_inverted)}")
+        lines.append(f"[$eco_cell({args.prefix}_swap{swap_count}_d) findITerm Y] connect {net_ref(data_inverted)}")
+        lines.append(f"[$eco_cell({args.prefix}_swap{swap_count}_q) findITerm A] connect {old_net_ref(state_net)}")
+        lines.append(f"[$eco_cell({args.prefix}_swap{swap_count}_q) findITerm Y] connect {net_ref(state_inverted)}")
+        for inst, pin in moved:
+            lines.append(f"[[$block findInst {tcl(inst)}] findITerm {pin}] disconnect")
+            lines.append(f"[[$block findInst {tcl(inst)}] findITerm {pin}] connect {net_ref(state_inverted)}")
+        report.append(f"swap\t{old_inst}\t{new_inst}\tclock {old.pins[old_inst].get('CLK')}\t"
+                      f"chain {old.pins[old_inst].get('SCD')} kept\t{len(moved)} loads behind the inverter")
+        swap_count += 1
+    lines.append("")
 
     # Create the new cells at their planned places
     lines.append("# Create the new registers and cone cells")
@@ -438,9 +506,9 @@ def main():
                 lines.append(f"[$eco_cell({key[inst]}) findITerm {pin}] connect {net_ref(net_name[net])}")
             elif net in ties:
                 tie_master = ties[net]
-                tie = f"{PREFIX}_tie{tie_count}"
+                tie = f"{args.prefix}_tie{tie_count}"
                 tie_count += 1
-                tie_net = f"{PREFIX}_tienet{tie_count}"
+                tie_net = f"{args.prefix}_tienet{tie_count}"
                 lines.append(f"set eco_cell({tie}) [odb::dbInst_create $block [$db findMaster {tie_master}] {tcl(tie)}]")
                 lines.append(f"$eco_cell({tie}) setLocation {int(point[0])} {int(point[1])}")
                 lines.append(f"$eco_cell({tie}) setPlacementStatus PLACED")
@@ -521,8 +589,8 @@ def main():
         nearest = sorted(old_loads, key=lambda load: math.dist((old.cells[load[0]]["x"], old.cells[load[0]]["y"]),
                                                                (centre_x, centre_y)))
         taken += [(f"[$block findInst {tcl(inst)}]", pin) for inst, pin in nearest[:moved - len(taken)]]
-        buffer = f"{PREFIX}_buffer{buffers}"
-        buffer_net = f"{PREFIX}_buffernet{buffers}"
+        buffer = f"{args.prefix}_buffer{buffers}"
+        buffer_net = f"{args.prefix}_buffernet{buffers}"
         buffers += 1
         lines.append(f"set eco_cell({buffer}) [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] {tcl(buffer)}]")
         lines.append(f"$eco_cell({buffer}) setLocation {int(centre_x)} {int(centre_y)}")
@@ -537,7 +605,8 @@ def main():
     # Remove the old cells that now drive nothing
     removed = []
     while lost:
-        net = lost.pop()
+        net = min(lost)
+        lost.remove(net)
         if old.loads[net] or any(net == old.ports[port][0] for port in ()):
             continue
         driver = old.driver.get(net)
@@ -576,16 +645,19 @@ def main():
         touched.update(net for net in old.pins.get(inst, {}).values())
 
     lines.append("")
-    lines.append(f"puts \"ECO edits: {len(new_cells) + tie_count + buffers} cells added, {len(removed)} removed, "
+    lines.append(f"puts \"ECO edits: {len(new_cells) + tie_count + buffers + 2 * swap_count} cells added, "
+                 f"{swap_count} registers swapped, {len(removed)} removed, "
                  f"{sum(1 for inst, _ in endpoints if inst not in added)} endpoints moved, {len(scan_added)} registers stitched\"")
     with open(args.tcl, "w") as out:
         out.write("\n".join(lines) + "\n")
     with open(args.report, "w") as out:
-        out.write(f"# new registers {len(added)}, cone cells {len(cone)}, ties {tie_count}, buffers {buffers}, "
+        out.write(f"# new registers {len(added)}, swapped registers {swap_count}, cone cells {len(cone)}, "
+                  f"swap inverters {2 * swap_count}, ties {tie_count}, buffers {buffers}, "
                   f"removed {len(removed)}, nets touched {len(touched)}\n")
         out.write("\n".join(report) + "\n")
-    progress(f"wrote {args.tcl}: {len(new_cells) + tie_count + buffers} cells to add ({len(added)} registers, "
-             f"{len(cone)} cone cells, {tie_count} ties, {buffers} buffers), {len(removed)} to remove, "
+    progress(f"wrote {args.tcl}: {len(new_cells) + tie_count + buffers + 2 * swap_count} cells to add "
+             f"({len(added)} registers, {len(cone)} cone cells, {2 * swap_count} swap inverters, {tie_count} ties, "
+             f"{buffers} buffers), {swap_count} registers to swap, {len(removed)} to remove, "
              f"{len(scan_added)} to stitch, {len(touched)} nets touched")
 
 

@@ -9,24 +9,28 @@ HANDOFF_LEVELS := hmg_tile hmg_top
 HANDOFF_MODES := short_range long_range scan_shift
 HANDOFF_CORNERS := slow typ fast
 
-# Release whose top the hand-off carries: 1.1, the ECO on the routed top of 1.0, unless HANDOFF_RELEASE=1.0
-# Both releases share tile run 9.
-HANDOFF_RELEASE ?= 1.1
-HANDOFF_RELEASES := 1.0 1.1
+# Release whose top the hand-off carries: 1.2, the ECO on the routed top of 1.1, unless HANDOFF_RELEASE names
+# another. Every release shares tile run 9.
+HANDOFF_RELEASE ?= 1.2
+HANDOFF_RELEASES := 1.0 1.1 1.2
 HANDOFF_TOP_1.0 := $(BUILD)/top/results/ihp-sg13g2/hmg_top/base/6_final.odb $(BUILD)/top/hmg_top_6_final.def \
   $(BUILD)/top/hmg_top.gds $(BUILD)/top/hmg_top.spef
 HANDOFF_TOP_1.1 := $(BUILD)/eco1/final.odb $(BUILD)/eco1/hmg_top_eco1.def $(BUILD)/eco1/hmg_top_eco1.gds \
   $(BUILD)/eco1/hmg_top_eco1.spef
+HANDOFF_TOP_1.2 := $(BUILD)/eco2/final.odb $(BUILD)/eco2/hmg_top_eco2.def $(BUILD)/eco2/hmg_top_eco2.gds \
+  $(BUILD)/eco2/hmg_top_eco2.spef
 HANDOFF_TOP_BUILD_1.0 := make gds-top extract-top
-HANDOFF_TOP_BUILD_1.1 := make eco-top eco-extract, or make handoff HANDOFF_RELEASE=1.0 for the top of release 1.0
+HANDOFF_TOP_BUILD_1.1 := make eco-top eco-extract ECO_RELEASE=1.1
+HANDOFF_TOP_BUILD_1.2 := make eco-top eco-extract, or make handoff HANDOFF_RELEASE=1.1 for the top of release 1.1
 
-# Records of each release: its range switch simulation, its clock trees by mode and, for 1.1, the ECO run
+# Records of each release: its range switch simulation or test record, its clock trees by mode and its ECO run
 HANDOFF_RESULTS_1.0 := mode_switch.rst clock_trees.rst
 HANDOFF_RESULTS_1.1 := eco1_tests.rst clock_trees_eco1.rst hmg_top_eco1.rst
+HANDOFF_RESULTS_1.2 := eco2_tests.rst clock_trees_eco2.rst hmg_top_eco2.rst
 HANDOFF_RESULTS := $(HANDOFF_RESULTS_$(HANDOFF_RELEASE))
 
 # Built layouts, which the hand-off reads and never rebuilds: database, DEF, GDS, nominal parasitics
-# The ECO keeps the tile views that release 1.0 was laid out with, so both releases check the tile against them.
+# The ECOs keep the tile views that release 1.0 was laid out with, so every release checks the tile against them.
 HANDOFF_TILE_VIEW_DIR := $(BUILD)/top/tile_views
 HANDOFF_LAYOUT_hmg_tile := $(TILE)/final.odb $(TILE)/final.def $(TILE)/hmg_tile.gds $(TILE)/final.spef
 HANDOFF_LAYOUT_hmg_top := $(HANDOFF_TOP_$(HANDOFF_RELEASE))

@@ -81,14 +81,14 @@ signoff_step() {
 # Python tests of the model and scripts
 step pytest "$PYTEST_PYTHON" -m pytest -q model tests
 
-# Release 1.1 sources, patched into their copy, with the patched model's tests and the ECO configuration's testbench
+# Newest release's sources, patched into their copy, with the patched model's tests and its configuration's testbench
 eco_function() {
-  make eco-sources &&
-    "$PYTEST_PYTHON" -m pytest -q -p no:cacheprovider build/eco1/src/model &&
-    signoff_step signoff/hmg_top_eco1.toml --only lock,design,bench --out build/ci/eco_function
+  make ECO_RELEASE=1.2 eco-sources &&
+    "$PYTEST_PYTHON" -m pytest -q -p no:cacheprovider build/eco2/src/model &&
+    signoff_step signoff/hmg_top_eco2.toml --only lock,design,bench --out build/ci/eco_function
 }
 
-# Testbench, coverage and mutants of the top and of the tile, and the ECO's testbench, side by side at 4 jobs each
+# Testbench, coverage and mutants of release 1.0's top and tile, and the newest top's testbench, side by side
 start_step top-function signoff_step signoff/hmg_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 start_step tile-function signoff_step signoff/hmg_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function
 start_step eco-function eco_function

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Whole sign-off of the tile, the release 1.0 top and the release 1.1 ECO top
+# Whole sign-off of the tile and the newest release's top
 
 set -u
 cd "$(dirname "$0")/.."
@@ -8,11 +8,14 @@ OUT=build/make_signoff
 LOGS=$OUT/logs
 SUMMARY=$OUT/summary.txt
 SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
+# Sign off the tops of releases 1.0 and 1.1 again too, beside the newest one, with EARLIER_TOPS=yes
+EARLIER_TOPS=${EARLIER_TOPS:-no}
+NEWEST=hmg_top_eco2
 TILE_JOBS=${TILE_JOBS:-6}
 TOP_JOBS=${TOP_JOBS:-5}
 ECO_JOBS=${ECO_JOBS:-5}
 TILE_DRC_JOBS=${TILE_DRC_JOBS:-2}
-TOP_DRC_JOBS=${TOP_DRC_JOBS:-6}
+TOP_DRC_JOBS=${TOP_DRC_JOBS:-4}
 rm -rf "$OUT"
 mkdir -p "$LOGS"
 START=$SECONDS
@@ -99,7 +102,8 @@ extra_rules_config() {
 progress "make signoff at $commit, logs in $LOGS"
 : > "$OUT/verdicts.txt"
 
-# Build the tile with its views and timing, the top with its parasitics, then the ECO on the top
+# Build the tile with its views and timing, the release 1.0 top with its parasitics, then each release's ECO on
+# the one before
 run_target build-tile gds-tile abstract-tile timing-tile
 if passed_step build-tile; then
   run_target build-top gds-top extract-top
@@ -107,27 +111,36 @@ else
   verdict build-top FAIL "(not run: the tile did not build)"
 fi
 if passed_step build-top; then
-  run_target build-eco eco-sources eco-top eco-extract
+  run_target build-eco1 ECO_RELEASE=1.1 eco-sources eco-top eco-extract
 else
-  verdict build-eco FAIL "(not run: the top did not build)"
+  verdict build-eco1 FAIL "(not run: the top did not build)"
+fi
+if passed_step build-eco1; then
+  run_target build-eco2 ECO_RELEASE=1.2 eco-sources eco-top eco-extract
+else
+  verdict build-eco2 FAIL "(not run: the release 1.1 top did not build)"
 fi
 built=no
-passed_step build-eco && built=yes
+passed_step build-eco2 && built=yes
 
 if [ $built = yes ]; then
-  # Sign off the tile, then both tops side by side, whose levels check reads the tile's run
+  # Sign off the tile, then the tops, whose levels check reads the tile's run
   (
     run_signoff signoff-hmg_tile signoff/hmg_tile.toml build/signoff/hmg_tile -j "$TILE_JOBS" $SIGNOFF_FLAGS
-    run_signoff signoff-hmg_top signoff/hmg_top.toml build/signoff/hmg_top -j "$TOP_JOBS" $SIGNOFF_FLAGS &
-    run_signoff signoff-hmg_top_eco1 signoff/hmg_top_eco1.toml build/signoff/hmg_top_eco1 -j "$ECO_JOBS" $SIGNOFF_FLAGS &
+    run_signoff signoff-$NEWEST signoff/$NEWEST.toml build/signoff/$NEWEST -j "$ECO_JOBS" $SIGNOFF_FLAGS &
+    if [ "$EARLIER_TOPS" = yes ]; then
+      run_signoff signoff-hmg_top signoff/hmg_top.toml build/signoff/hmg_top -j "$TOP_JOBS" $SIGNOFF_FLAGS &
+      run_signoff signoff-hmg_top_eco1 signoff/hmg_top_eco1.toml build/signoff/hmg_top_eco1 -j "$TOP_JOBS" \
+        $SIGNOFF_FLAGS &
+    fi
     wait
   ) &
   levels=$!
 
-  # Check the tile and the ECO top with the kit's extra DRC rules, which the configurations leave out. The release
-  # 1.0 top is the same layout that passed them at release 1.0, and its sign-off run above checks the usual rules.
+  # Check the tile and the newest top with the kit's extra DRC rules, which the configurations leave out. The
+  # earlier tops passed them at their own releases.
   extra=()
-  for level in hmg_tile hmg_top_eco1; do
+  for level in hmg_tile $NEWEST; do
     jobs=$TILE_DRC_JOBS
     [ $level != hmg_tile ] && jobs=$TOP_DRC_JOBS
     copy=$OUT/extra_rules_$level.toml
@@ -139,7 +152,7 @@ if [ $built = yes ]; then
     fi
   done
 
-  # Simulate the tile's chains, and the ECO top at three levels: power-up shift, four-state and range switch
+  # Simulate the tile's chains, and the newest top at three levels: power-up shift, four-state and range switch
   (
     run_target scan-tile scan-tile
     for level in rtl mixed gate; do
@@ -150,14 +163,14 @@ if [ $built = yes ]; then
   ) &
   benches=$!
 
-  # Run the stricter antenna deck on the tile and the ECO top
+  # Run the stricter antenna deck on the tile and the newest top
   (
     run_target antenna-strict-tile antenna-strict-tile
     run_target antenna-strict-eco eco-antenna-strict
   ) &
   antennas=$!
 
-  # Time the ECO top's flat hierarchy and judge its clock trees and floorplan
+  # Time the newest top's flat hierarchy and judge its clock trees and floorplan
   run_target eco-flat-timing eco-flat-timing
   run_target eco-clock-report eco-clock-report
   run_target eco-clock-trees eco-clock-trees
@@ -171,13 +184,17 @@ if [ $built = yes ]; then
   wait "${extra[@]}"
   wait $levels
 else
-  for name in signoff-hmg_tile signoff-hmg_top signoff-hmg_top_eco1 extra-drc-hmg_tile extra-drc-hmg_top_eco1 \
+  for name in signoff-hmg_tile signoff-$NEWEST extra-drc-hmg_tile extra-drc-$NEWEST \
     scan-tile eco-powerup-scan-rtl eco-four-state-rtl eco-mode-switch-rtl eco-powerup-scan-mixed eco-four-state-mixed \
     eco-mode-switch-mixed eco-powerup-scan-gate eco-four-state-gate eco-mode-switch-gate antenna-strict-tile \
     antenna-strict-eco eco-flat-timing eco-clock-report eco-clock-trees utilization-tile eco-channels eco-cut-tracks \
     eco-check-floorplan; do
     verdict "$name" FAIL "(not run: the layouts did not build)"
   done
+  if [ "$EARLIER_TOPS" = yes ]; then
+    verdict signoff-hmg_top FAIL "(not run: the layouts did not build)"
+    verdict signoff-hmg_top_eco1 FAIL "(not run: the layouts did not build)"
+  fi
 fi
 
 # Summarize

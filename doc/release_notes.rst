@@ -15,11 +15,11 @@ ports.
 The change is a functional ECO on the routed and signed-off top of release
 1.0 (top run 13). The RTL, testbench and model of release 1.0 stay as
 released, and the changes are the patches in ``eco/``, which make applies to
-a copy under ``build/``. The ECO stage synthesizes the patched top, copies
-the changed registers' cones into the routed database, places the new cells
-beside the registers that they feed and routes only the touched nets. It
-keeps the floorplan, placement, pins and clock trees, and the tile is tile
-run 9 as before. It contains:
+a copy under ``build/``. The ECO stage (``make eco-top``) synthesizes the
+patched top, copies the changed registers' cones into top run 13's database,
+places the new cells beside the registers that they feed and routes only the
+touched nets. It keeps the floorplan, placement, pins and clock trees, and
+the tile is tile run 9 as before. It contains:
 
 * ``eco/10-range-header-rtl.patch``: a two-flop range synchronizer on the
   core clock, the range beside the frame number in the decoder and the number
@@ -28,8 +28,9 @@ run 9 as before. It contains:
   the testbench with the range bit, new tests of every reset and of range
   switches, and the range-switch bench with alternating ranges,
 * the ECO stage (``flow/eco/``, ``make eco-top``) and its own sign-off
-  configuration, ``signoff/hmg_top_eco1.toml``, with a [frozen] table on
-  release 1.0's final top and the ECO's own targets,
+  configuration, ``signoff/hmg_top_eco1.toml``, which takes the top's
+  limits unchanged and adds a [frozen] table on release 1.0's final top and
+  the ECO's own targets,
 * the top's Liberty views for each mode and corner, in both releases,
 * the review of the change (Foxtrot-HMG design review, section Release 1.1
   review) and the run records ``runs/hmg_top_eco1.rst`` and
@@ -37,9 +38,19 @@ run 9 as before. It contains:
 
 The ECO added 95 cells (8 registers, 85 logic cells and 2 buffers) and
 removed 7, resized and moved none, and routed 236 nets again, against
-targets of 101, 7, 0, 0 and 241 set from the plan before it ran. The eight
-new registers are scan flops on chain 0, which grows from 3,027 to 3,035
-flops. The run record is ``runs/hmg_top_eco1.rst``.
+targets of 101, 7, 0, 0 and 241 set from the patch's plan before it ran.
+The targets are the planned cells plus six antenna diodes and the planned
+nets plus 50 neighbours that the router may move. The eight new registers
+are scan flops on chain 0, which grows from 3,027 to 3,035 flops. The run
+record is ``runs/hmg_top_eco1.rst``.
+
+The long-range setup of the ECO top is still set by the readout's output
+ports (+1.666 ns), as in release 1.0. Its worst internal long-range path,
+from ``u_rd/read_bank``, lost 0.25 ns to the new word-mux gates (+2.140 ns,
+from +2.388 ns).
+
+The table compares release 1.0's top (top run 13) with release 1.1's (ECO
+top run 1). Flat timing reads every tile's netlist and parasitics.
 
 ================================== ================= ===================
 Figure, hmg_top                    Release 1.0       Release 1.1
@@ -47,12 +58,26 @@ Figure, hmg_top                    Release 1.0       Release 1.1
 Setup, short range, slow corner    +1.463 ns         +1.459 ns
 Setup, long range, slow corner     +1.666 ns         +1.666 ns
 Hold, every mode, fast corner      +0.041 ns         +0.037 ns
+Flat setup, short range, slow      +0.497 ns         +0.497 ns
+Flat hold, every mode, fast        +0.045 ns         +0.040 ns
 Core clock skew                    0.420 ns          0.423 ns
 Static IR drop, typical corner     0.57%             0.57%
 Power on the workload, typical     122.4 mW          122.5 mW
+Cells synthesized                  13,597            13,676
 ================================== ================= ===================
 
-The tile and its figures are those of release 1.0.
+The tile and its figures are those of release 1.0. The block's power counts
+each tile by its own run, and like the IR drop it is an estimate at the
+typical corner.
+
+The ECO has no placed stage of its own, so its cut-track check reads the
+final DEF, where routing and repair cells count too. The spine uses at most
+34.4% of its tracks there, against 21.2% on release 1.0's placed DEF and a
+limit of 60%.
+
+The ECO keeps release 1.0's clock trees. Its range-switch runs again show
+no phase under 3.750 ns at a tile clock pin, and the static low phase there
+stays 3.731 ns (see Not run, under Release 1.0).
 
 The new run ``+test=reset_busy`` fails on both releases and is left out of
 the sign-off list. The decoder accepts a FRAME_START 271 cycles after the
@@ -63,16 +88,74 @@ the case (Foxtrot-HMG design review, section Release 1.1 review).
 Sign-off
 --------
 
-``make signoff`` ran on a fresh clone of ``adb94b6`` and passed every step
-(``runs/make_signoff_adb94b6.txt``): SIGNOFF PASS with ``--record`` on the
-tile, on release 1.0's top and on the ECO top, whose configuration includes
-the [frozen] table and the ECO's targets, the kit's extra DRC rules on the
-tile and the ECO top, the stricter antenna deck, and every script of the
-project's own on the ECO top. The record runs left ``runs/signoff.csv``
-unchanged, so the tile and release 1.0's top still give their recorded
-figures. From a second fresh clone of the same commit, ``signoff run
---release`` passed on hmg_tile and then on hmg_top_eco1
-(``runs/release_1.1.txt``). ``signoff/pending`` is empty.
+``make signoff`` ran on a fresh clone of ``adb94b6`` and passed all 27
+steps (``runs/make_signoff_adb94b6.txt``). The sign-off command gave
+SIGNOFF PASS with ``--record`` on hmg_tile (tile run 9, 29 checks), on
+release 1.0's hmg_top (top run 13, 30 checks) and on hmg_top_eco1 (31
+checks, the [frozen] table and the ECO's targets among them). The kit's
+extra DRC rules passed on the tile and the ECO top, and so did the stricter
+antenna deck and every script of the project's own on the ECO top. The
+record runs left ``runs/signoff.csv`` unchanged, so the tile and release
+1.0's top still give their recorded figures. From a second fresh clone of
+the same commit, ``signoff run --release`` passed on hmg_tile and then on
+hmg_top_eco1 (``runs/release_1.1.txt``). ``signoff/pending`` is empty.
+
+With this release the following are closed:
+
+* the specification, the reference model and its tests, the RTL of both
+  levels and the release 1.1 patch,
+* the testbench, with 99.4% of lines and 97.4% of branches covered at the
+  top in both releases and 100% at the tile, and 28 of 30 mutants caught at
+  each level and 20 of 20 control mutants (the top's two survivors were
+  proved and the tile's two argued equal to the design, Foxtrot-HMG design
+  review, section Mutant survivors),
+* the gate-level runs, and the range-switch simulation, the power-up scan
+  shift and the four-state run at the RTL, mixed and netlist levels of the
+  ECO top,
+* the scan shift of the tile's chains, flat timing in every mode and
+  corner, the clock trees against their limits, utilization, channels and
+  cut tracks,
+* the kit's extra DRC rules and the stricter antenna deck on the tile and
+  the ECO top, and the whole sign-off of the tile, the release 1.0 top and
+  the ECO top.
+
+Every new check of release 1.1 was seen to fail on release 1.0's RTL
+(``runs/eco1_tests.rst``).
+
+Build and CI times
+------------------
+
+``make ci`` runs the Python tests, the function sign-off of both levels with
+mutants, the release 1.1 patches with the patched model's tests and the ECO
+configuration's lock, design and testbench checks, the tile through global
+placement with its constraint, macro and supply checks, the equivalence
+proof and its self-test, the early sign-off of both levels, the top through
+global placement and the floorplan check. The function sign-offs of the
+tile, the top and the ECO top run side by side. On a fresh clone with an
+empty HOME (``.ci/run``) on an idle machine, ``make ci`` took 10.8 minutes at
+``a28922e``, a commit after the release, and its longest step was the top's
+function sign-off (497 s). With the three function sign-offs one after
+another it had taken 24 minutes at ``bd484ed``.
+
+``make signoff`` builds the tile to GDS with its views and routed timing,
+the release 1.0 top to GDS with the four tiles merged and extracted, and the
+release 1.1 ECO on that top with its GDS and parasitics. It runs the
+sign-off command in full on ``signoff/hmg_tile.toml``, then on
+``signoff/hmg_top.toml`` and ``signoff/hmg_top_eco1.toml`` side by side,
+and the kit's extra DRC rules on the tile and the ECO top. On the ECO top
+it then runs the project's own scripts:
+
+* flat timing in every mode and corner,
+* the clock-tree limits and the per-mode table
+  (``runs/clock_trees_eco1.rst``),
+* the range switch, the four-state run and the power-up shift at the RTL,
+  mixed and netlist levels,
+* the scan shift of the tile's chains and the stricter antenna deck,
+* tile utilization, channel widths, cut tracks and the floorplan check.
+
+It prints one verdict line for each step. At ``adb94b6`` it took 103
+minutes, 100 of them in the ECO top's extra-rules DRC, which ran at ``-j 6``
+beside other jobs. The same DRC alone at ``-j 4`` had taken 946 s.
 
 Hand-off
 --------
@@ -88,9 +171,9 @@ were committed after ``adb94b6``.
 Release 1.0
 ===========
 
-Release 1.0 is commit ``ec3a6c4``. It is the first release
-of the macropixel histogram merger as a hardened block for the receiver's
-logic tier, and it contains:
+Release 1.0 is commit ``ec3a6c4``, and every later release is also named
+by its commit. It is the first release of the macropixel histogram merger as
+a hardened block for the receiver's logic tier, and it contains:
 
 * the RTL of the tile (hmg_tile) and the top (hmg_top), frozen at
   ``38bbfc6`` with the one later change that the specification lists,
@@ -103,8 +186,17 @@ logic tier, and it contains:
   notes.
 
 The layouts are tile run 9 and top run 13. They are rebuilt by make from
-this commit and are not committed. These notes and the records of the
-release runs were committed after it.
+this commit and are not committed, and ``make signoff`` at later commits
+still rebuilds and signs off this release's top. These notes and the records
+of the release runs were committed after it. No timing ECO was needed on the
+tile, so its ECO stage (``make eco-tile``) is not part of the build.
+
+The tile keeps the four strongest clusters of each pixel (K = 4). At its
+first synthesis the tile came to 9,386 cells at K = 2, 12,263 at K = 3 and
+15,129 at K = 4, and K = 4 is nearest the 14,000-cell estimate. The outline,
+fixed at RTL freeze, is 1238.88 x 907.20 um for the tile and 3923.64 x
+1961.82 um for the die, with the notch at the upper right (0.35 of the width
+by 0.45 of the height).
 
 Sign-off
 --------
@@ -152,6 +244,9 @@ Not run
 The power and IR-drop figures are estimates at the typical corner, and the
 top's IR drop reads the tiles through their abstracts. The range-switch
 simulation runs without delays, so the duty-cycle distortion of the tree
-comes from the static clock report. With an ideal source the static hclk_a
-low phase at a tile clock pin is 3.731 ns, 19 ps under the 3.75 ns that the
-simulation shows.
+comes from the static clock report. The routed tree adds 17 to 19 ps of
+duty-cycle distortion at the tile clock pins at the slow corner. With an
+ideal 50% hclk_a the static low phase at a tile clock pin is therefore
+3.731 ns, 19 ps under the 3.75 ns that the simulation shows. Read as a
+static limit, 3.75 ns would be missed by any tree that distorts the duty
+cycle at all.

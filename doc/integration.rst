@@ -572,7 +572,7 @@ machine it takes about 3.5 minutes from an empty folder, most of it in the
 timing sessions of the view check, and under a second when nothing has
 changed.
 
-The make variable HANDOFF_RELEASE selects the release. Both releases use the
+The make variable HANDOFF_RELEASE selects the release. Every release uses the
 same tile, tile run 9.
 
 .. list-table::
@@ -582,7 +582,12 @@ same tile, tile run 9.
    * - HANDOFF_RELEASE
      - Top layout
      - Files read
-   * - 1.1 (default)
+   * - 1.2 (default)
+     - The functional ECO that corrects the busy time after reset, on the
+       routed top of release 1.1
+     - build/eco2/final.odb, hmg_top_eco2.def, hmg_top_eco2.gds and
+       hmg_top_eco2.spef in the same folder
+   * - 1.1
      - The functional ECO that adds the range bit to the readout header,
        on the routed top of release 1.0
      - build/eco1/final.odb, hmg_top_eco1.def, hmg_top_eco1.gds and
@@ -593,10 +598,10 @@ same tile, tile run 9.
        build/top/hmg_top_6_final.def, hmg_top.gds and hmg_top.spef
 
 For example, ``make handoff HANDOFF_RELEASE=1.0`` hands over release 1.0.
-Until the ECO top is built, the default stops on the first missing file in
-build/eco1/ and names the variable. The netlist is written from the database
-of the release, the file names in the hand-off are the same for both, and
-the first lines of MANIFEST.txt name the release and the layouts that it was
+Until the release 1.2 top is built, the default stops on the first missing
+file in build/eco2/ and names the variable. The netlist is written from the
+database of the release, the file names in the hand-off are the same for
+every release, and the first lines of MANIFEST.txt name the release and the layouts that it was
 made from. A change of release rewrites every file that depends on the top.
 
 .. list-table::
@@ -629,10 +634,12 @@ made from. A change of release rewrites every file that depends on the top.
    * - LEVEL_short_range.sdc, LEVEL_long_range.sdc, LEVEL_scan_shift.sdc
      - Constraints of each mode, standalone.
    * - results/\*.rst
-     - The release's records. Release 1.1: eco1_tests.rst (range switch,
-       four-state and power-up shift at every level), clock_trees_eco1.rst
-       (insertion and skew) and hmg_top_eco1.rst (the ECO run). Release 1.0:
-       mode_switch.rst and clock_trees.rst.
+     - The release's records. Release 1.2: eco2_tests.rst (reset boundary
+       runs, range switch, four-state and power-up shift at every level),
+       clock_trees_eco2.rst and hmg_top_eco2.rst (the ECO run). Release 1.1:
+       eco1_tests.rst (range switch, four-state and power-up shift at every
+       level), clock_trees_eco1.rst (insertion and skew) and hmg_top_eco1.rst
+       (the ECO run). Release 1.0: mode_switch.rst and clock_trees.rst.
    * - MANIFEST.txt
      - The release and its layouts on lines that begin with ``#``, then the
        SHA-256, size in bytes and path of every other file.

@@ -419,7 +419,9 @@ After rst_n rises, the core logic leaves reset within 24 cycles of the
 selected clock. The first frame-stream word taken after that is decoded
 normally. A configuration write is accepted from then on, and a FRAME_START
 is accepted from 272 cycles later, so a receiver can count on 296 cycles
-after the rising edge of rst_n. Events are dropped until the first frame.
+after the rising edge of rst_n, or 304 when range_sel changes in that time,
+because a range switch can take 8 edges from the core clock. Events are
+dropped until the first frame.
 
 After rd_rst_n rises, rd_valid stays low until a frame's bank is handed to
 the readout. The first frame sent is the first whose list starts after the

@@ -48,7 +48,9 @@ make still rebuilds both of its layouts from it. Release 1.1 adds the frame's
 range to the header word (see Frame range). Its RTL, reference model and
 testbench changes are patches in ``eco/``, which make applies to a copy under
 ``build/``, and its top layout is a functional ECO on the routed release 1.0
-top (see Release 1.1 ECO). The tile is the same in both releases.
+top (see Release 1.1 ECO). Release 1.2 corrects the decoder's busy time after
+reset, as one more patch and a second ECO on the routed release 1.1 top (see
+Release 1.2 ECO). The tile is the same in every release.
 
 Units
 =====
@@ -271,7 +273,9 @@ Busy time
 The decoder is busy for MIN_GAP = 272 core cycles after the core logic leaves
 reset and after every FRAME_END it accepts, discarded frames included. A
 FRAME_START sampled at cycle c is refused while c - c_end < 272, where c_end is
-the cycle of that FRAME_END or the first cycle out of reset.
+the cycle of that FRAME_END or the first cycle out of reset, whose frame-stream
+word is the first one decoded. Releases 1.0 and 1.1 accept a FRAME_START at
+c - c_end = 271 after reset (see Release 1.2 ECO).
 
 The busy time covers the sweep. Bin 0 enters the sweep at E + 10, and the
 last zero is written at about E + 271 at the histogram unit. The next frame's
@@ -1245,3 +1249,50 @@ bank's range register.
      - signoff/hmg_top_eco1.toml includes the locked top limits, has a
        [frozen] table whose start is release 1.0's final top, and carries the
        ECO's own targets from the plan.
+
+Release 1.2 ECO
+===============
+
+Releases 1.0 and 1.1 reset the decoder's busy counter to 272. The first edge
+out of reset takes the first frame-stream word and steps the counter too, so
+that word already sees 271 and a FRAME_START is accepted 271 cycles after it.
+After a FRAME_END the counter is loaded with 271 on the edge after the word,
+and the busy time ends at 272 as specified. Release 1.2 resets the counter to
+MIN_GAP + 1 = 273, and both busy times end with the word 272 cycles later.
+The change is ``eco/30-busy-after-reset-rtl.patch``, applied after release
+1.1's patches.
+
+The layout is a functional ECO on the routed and signed-off top of release 1.1
+(``make eco-top``, ECO_RELEASE 1.2 by default), with the steps of Release 1.1
+ECO. Bit 0 of the counter now resets to 1. The library's reset flop with an
+inverter at its data input and one at its output is how synthesis builds such a
+register, and synthesis names it by its reset value
+(``u_dec/busy_count[0]$_DFFE_PN1P_``). The plan therefore swaps the register in
+place:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Rule
+   * - Cell and place
+     - The scan flop of release 1.1 stays, at its place, and takes the new
+       name once its nets are routed. Two inverters are added beside it.
+   * - Clock
+     - Its clock pin stays on its leaf net of the core tree
+       (clknet_leaf_106_clk_core_tap). No tree cell is added or moved.
+   * - Scan
+     - Its scan input and the next flop's scan input stay on the nets they
+       had, so chain 0 keeps its order and its 3,035 flops. The chain shifts
+       the stored bit, which is the inverse of the counter bit, as for bits 4
+       and 8 of the counter since release 1.0.
+   * - Nets
+     - The data net and the output net are split by the inverters: 4 nets
+       change their pins, and the three gates that read the counter bit move
+       behind the output inverter.
+   * - Sign-off
+     - signoff/hmg_top_eco2.toml includes the locked top limits, has a
+       [frozen] table whose start is release 1.1's final top with the
+       register's old and new names as exceptions, and carries the ECO's own
+       targets from the plan.

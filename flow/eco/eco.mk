@@ -10,7 +10,7 @@ endif
 
 # Patches of each release, in the order they apply, and the patches whose runs show the previous release's faults
 ECO_PATCHES_1.1 := eco/10-range-header-rtl.patch eco/20-range-header-bench.patch
-ECO_PATCHES_1.2 := $(ECO_PATCHES_1.1) eco/30-busy-after-reset-rtl.patch
+ECO_PATCHES_1.2 := $(ECO_PATCHES_1.1) eco/30-busy-after-reset-rtl.patch eco/40-reset-boundary-bench.patch
 ECO_PREVIOUS_PATCHES_1.1 := eco/20-range-header-bench.patch
 ECO_PREVIOUS_PATCHES_1.2 := $(filter-out eco/30-busy-after-reset-rtl.patch,$(ECO_PATCHES_1.2))
 ECO_PREVIOUS_1.1 := 1.0

@@ -210,14 +210,19 @@ mode-switch-selftest: $(MODE_SWITCH_PLAIN_MUX) | sim-tool
 # Top testbench, one run a target (make top-bench-range_long), from a random two-state start as sign-off runs it
 TOP_BENCH ?= $(BUILD)/top_bench
 TOP_BENCH_SOURCES = $(SIM_RTL) $(SIM_ROOT)tb/hmg_frame_ref.sv $(SIM_ROOT)tb/hmg_top_tb.sv
+# Load the clearing sweep probe of release 1.2's testbench beside the bench with TOP_BENCH_PROBE=yes, and pass more
+# plusargs in TOP_BENCH_ARGS (make TOP_BENCH_PROBE=yes TOP_BENCH_ARGS=+release_busy=271 top-bench-early_start)
+TOP_BENCH_PROBE ?= no
+TOP_BENCH_ARGS ?=
+TOP_BENCH_TOPS = $(if $(filter yes,$(TOP_BENCH_PROBE)),$(SIM_ROOT)tb/hmg_sweep_probe.sv --top hmg_sweep_probe)
 
 top-bench-%: | sim-tool
 	@mkdir -p $(TOP_BENCH)
 	@echo "top-bench-$*: simulating hmg_top_tb with +test=$*, log in $(TOP_BENCH)/$*.log"
 	@set +e; \
-	timeout $(SIM_TIMEOUT) $(POPPY) sim $(SIM_MODELS) $(TOP_BENCH_SOURCES) --top hmg_top_tb --seed $(SIM_SEED) \
+	timeout $(SIM_TIMEOUT) $(POPPY) sim $(SIM_MODELS) $(TOP_BENCH_SOURCES) --top hmg_top_tb $(TOP_BENCH_TOPS) --seed $(SIM_SEED) \
 	  --two-state=random:$(SIM_SEED) --two-state-module hmg_top --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
-	  -nospecify +test=$* +seed=$(SIM_SEED) > $(TOP_BENCH)/$*.log 2>&1; \
+	  -nospecify +test=$* +seed=$(SIM_SEED) $(TOP_BENCH_ARGS) > $(TOP_BENCH)/$*.log 2>&1; \
 	status=$$?; \
 	grep "ERROR\|FATAL" $(TOP_BENCH)/$*.log | head -n 5; \
 	grep "^range check\|frames received, " $(TOP_BENCH)/$*.log; \

@@ -15,7 +15,7 @@
   "more_resets": [{"port": "rd_rst_n", "active": "low", "sync": false}],
   "bench": {"top": "hmg_top_tb", "files": ["build/eco2/src/tb/hmg_frame_ref.sv", "build/eco2/src/tb/hmg_top_tb.sv"], "inc": [], "data": ["tests/cases"],
             "seconds": 40,
-            "plusargs": ["+test=workload", "+test=range_short", "+test=range_long", "+test=reset_core,busy_edges", "+test=reset_rd,readout_edges",
+            "plusargs": ["+test=workload", "+test=range_short", "+test=range_long,reset_switch", "+test=reset_core,busy_edges", "+test=reset_rd,readout_edges",
                          "+test=stall", "+test=forward,window", "+test=offsets", "+test=short_frames,reset_sweep", "+test=errors,reset_busy",
                          "+test=random +seed=1",
                          "+test=clusters"]},

@@ -85,6 +85,7 @@ step pytest "$PYTEST_PYTHON" -m pytest -q model tests
 eco_function() {
   make ECO_RELEASE=1.2 eco-sources &&
     "$PYTEST_PYTHON" -m pytest -q -p no:cacheprovider build/eco2/src/model &&
+    make ECO_RELEASE=1.2 eco-sweep-probe &&
     signoff_step signoff/hmg_top_eco2.toml --only lock,design,bench --out build/ci/eco_function
 }
 

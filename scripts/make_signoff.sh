@@ -152,9 +152,11 @@ if [ $built = yes ]; then
     fi
   done
 
-  # Simulate the tile's chains, and the newest top at three levels: power-up shift, four-state and range switch
+  # Simulate the tile's chains, the newest top's sweeps with the probe, and the newest top at three levels: power-up
+  # shift, four-state and range switch
   (
     run_target scan-tile scan-tile
+    run_target eco-sweep-probe eco-sweep-probe
     for level in rtl mixed gate; do
       run_target eco-powerup-scan-$level eco-powerup-scan-$level
       run_target eco-four-state-$level eco-four-state-$level
@@ -185,7 +187,7 @@ if [ $built = yes ]; then
   wait $levels
 else
   for name in signoff-hmg_tile signoff-$NEWEST extra-drc-hmg_tile extra-drc-$NEWEST \
-    scan-tile eco-powerup-scan-rtl eco-four-state-rtl eco-mode-switch-rtl eco-powerup-scan-mixed eco-four-state-mixed \
+    scan-tile eco-sweep-probe eco-powerup-scan-rtl eco-four-state-rtl eco-mode-switch-rtl eco-powerup-scan-mixed eco-four-state-mixed \
     eco-mode-switch-mixed eco-powerup-scan-gate eco-four-state-gate eco-mode-switch-gate antenna-strict-tile \
     antenna-strict-eco eco-flat-timing eco-clock-report eco-clock-trees utilization-tile eco-channels eco-cut-tracks \
     eco-check-floorplan; do

@@ -170,6 +170,13 @@ $(addprefix eco-,$(ECO_BENCHES)): $(ECO_SRC)/applied
 eco-bench-%: $(ECO_SRC)/applied
 	+$(ECO_SIM) TOP_BENCH=$(ECO)/top_bench top-bench-$*
 
+# Release 1.2's sweep probe beside the bench, which fails a run whose sweep after a reset has not ended by the first
+# event read. The sign-off bench cannot load it, because it names RTL instances.
+.PHONY: eco-sweep-probe
+eco-sweep-probe: $(ECO_SRC)/applied
+	@test -f $(ECO_SRC)/tb/hmg_sweep_probe.sv || { echo "eco-sweep-probe: FAIL (no sweep probe in release $(ECO_RELEASE))"; exit 1; }
+	+$(ECO_SIM) TOP_BENCH=$(ECO)/sweep_probe TOP_BENCH_PROBE=yes top-bench-early_start top-bench-reset_sweep
+
 # The release's benches on the previous release's RTL, where the runs of its fault fail
 ECO_ON_RELEASE := $(ECO)/on_release_$(ECO_PREVIOUS_$(ECO_RELEASE))
 ECO_ON_RELEASE_PATCHES := $(ECO_PREVIOUS_PATCHES_$(ECO_RELEASE))

@@ -387,6 +387,13 @@ writes are accepted from 24 cycles after rst_n rises. Both resets release
 through a two-flop synchronizer on their own clock, and no port accepts a
 transfer while the logic behind it is in reset.
 
+The decoder refuses a FRAME_START for 272 core cycles after the first
+frame-stream word that it decodes out of reset, as it does after a FRAME_END.
+That word is decoded 10 core cycles after rst_n rises, so the first FRAME_START
+accepted after a reset is the one 282 cycles after the rising edge. The
+296-cycle wait leaves 14 cycles above that, and the clock edges that a range
+switch in the wait can take from the tree are covered by the 304 cycles.
+
 scan_mode changes only with the functional clocks stopped and both resets
 asserted. In scan_shift the reset synchronizers are bypassed, so each reset
 acts at once from its port. To enter scan shift:
@@ -400,6 +407,20 @@ acts at once from its port. To enter scan shift:
 To leave it, stop scan_clk, assert both resets, clear scan_mode, start the
 functional clocks and release the resets. Tile t's chain c is scan chain
 2 + 2t + c. Chain 0 is the top's core chain and chain 1 its readout chain.
+
+Erratum of releases 1.0 and 1.1
+-------------------------------
+
+Releases 1.0 and 1.1 also accept a FRAME_START 271 cycles after the first
+decoded word, which is 281 core cycles after rst_n rises and one cycle before
+the busy time ends. You meet this only if your receiver sends FRAME_START in
+exactly that cycle. The frame is then taken like any other and no error is
+counted. The clearing sweep after the reset has ended in every histogram unit
+22 cycles before the frame's first event reads its bin, and that frame and the
+frames after it carry the right counts. If you keep the 296-cycle wait after
+rst_n, you never meet the case. Release 1.2 refuses the FRAME_START in that
+cycle and counts it in the error counter, as for any FRAME_START in the busy
+time.
 
 Port budgets
 ============
@@ -598,8 +619,8 @@ same tile, tile run 9.
        build/top/hmg_top_6_final.def, hmg_top.gds and hmg_top.spef
 
 For example, ``make handoff HANDOFF_RELEASE=1.0`` hands over release 1.0.
-Until the release 1.2 top is built, the default stops on the first missing
-file in build/eco2/ and names the variable. The netlist is written from the
+If the release's top is not built, make handoff stops on the first missing
+file and names the variable. The netlist is written from the
 database of the release, the file names in the hand-off are the same for
 every release, and the first lines of MANIFEST.txt name the release and the layouts that it was
 made from. A change of release rewrites every file that depends on the top.

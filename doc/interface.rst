@@ -415,13 +415,18 @@ range, gives the point at which the range is taken.
 Resets
 ======
 
-After rst_n rises, the core logic leaves reset within 24 cycles of the
-selected clock. The first frame-stream word taken after that is decoded
-normally. A configuration write is accepted from then on, and a FRAME_START
-is accepted from 272 cycles later, so a receiver can count on 296 cycles
-after the rising edge of rst_n, or 304 when range_sel changes in that time,
-because a range switch can take 8 edges from the core clock. Events are
-dropped until the first frame.
+After rst_n rises, the first frame-stream word is decoded no later than 24
+cycles of the selected clock after the rising edge, and it is decoded
+normally. A configuration write is accepted from that word on, and a
+FRAME_START is accepted from 272 cycles after it, so a receiver can count on
+296 cycles after the rising edge of rst_n, or 304 when range_sel changes in
+that time, because a range switch can take 8 edges from the core clock.
+Events are dropped until the first frame.
+
+Releases 1.0 and 1.1 accept a FRAME_START already 271 cycles after that
+first word, and count no error for it. After a FRAME_END every release
+refuses it until 272 cycles have passed. A receiver that keeps the 296 or
+304 cycles after rst_n sees no difference between the releases.
 
 After rd_rst_n rises, rd_valid stays low until a frame's bank is handed to
 the readout. The first frame sent is the first whose list starts after the

@@ -278,9 +278,14 @@ word is the first one decoded. Releases 1.0 and 1.1 accept a FRAME_START at
 c - c_end = 271 after reset (see Release 1.2 ECO).
 
 The busy time covers the sweep. Bin 0 enters the sweep at E + 10, and the
-last zero is written at about E + 271 at the histogram unit. The next frame's
-first event is sampled at the tile pin at E + 272 + 8 at the earliest and
-reads its bin two cycles later, at E + 282, which leaves about 11 cycles.
+last zero is written at E + 269 at the histogram unit. The next frame's first
+event is sampled at the tile pin at E + 272 + 8 at the earliest and reads its
+bin two cycles later, at E + 282, which leaves 13 cycles. After a reset the
+sweep starts with the first decoded word (c0), the last zero is written at
+c0 + 259, and the first event reads its bin at c0 + 282 at the earliest, which
+leaves 23 cycles (22 in releases 1.0 and 1.1). The testbench's sweep probe
+measures the margin after a reset in every histogram unit, and after a
+FRAME_END in unit 0 of each tile.
 
 The receiver keeps its frame gap of at least 280 core cycles. The 8 cycles
 above the busy time are left for the clock edges that a range switch in the
@@ -557,11 +562,11 @@ the readout domain. Both assert asynchronously and release through a
 two-flop synchronizer on their own clock. The top sends the tiles a
 synchronous reset through the same depth as the broadcast, and the top's own
 core logic uses a copy delayed to match, so the top and every tile leave reset
-on the same edge. The core logic leaves reset at most 24 cycles of the
-selected clock after rst_n rises. This covers the restart of the clock muxes,
-the synchronizer and the reset pipeline. In the RTL the first frame-stream word
-is decoded 10 core cycles after the rising edge of rst_n, at every reset, as the
-top testbench measures.
+on the same edge. The first frame-stream word after a reset is decoded at
+most 24 cycles of the selected clock after rst_n rises. This covers the
+restart of the clock muxes, the synchronizer and the reset pipeline. In the
+RTL that word is decoded 10 core cycles after the rising edge of rst_n, at
+every reset, as the top testbench measures.
 
 .. list-table::
    :header-rows: 1

@@ -57,7 +57,8 @@ Release 1.0 RTL
 ---------------
 
 You can run the release 1.1 benches on release 1.0's RTL with ``make eco-on-release-bench-TEST``,
-``make eco-on-release-mode-switch`` and ``make eco-on-release-four-state``. Release 1.0 reads 0 in bit 6, so
+``make eco-on-release-mode-switch`` and ``make eco-on-release-four-state`` (with ``ECO_RELEASE=1.1`` since
+release 1.2, whose ECO targets build release 1.2 by default). Release 1.0 reads 0 in bit 6, so
 every long-range frame must fail there, and it does:
 
 =================== ================ ========================== ==========================

@@ -43,3 +43,18 @@ hmg_top_eco1,setup_slack_ns,1.45847
 hmg_top_eco1,synth_cells,13676
 hmg_top_eco1,timed_endpoints,26220
 hmg_top_eco1,wire_length_um,1.2386e+06
+hmg_top_eco2,bench_events_per_cycle,16
+hmg_top_eco2,bench_list_cycles,549
+hmg_top_eco2,cell_area_um2,345852
+hmg_top_eco2,core_area_um2,7.56916e+06
+hmg_top_eco2,die_area_um2,7.69748e+06
+hmg_top_eco2,excepted_endpoints,1098
+hmg_top_eco2,exceptions,26
+hmg_top_eco2,hold_slack_ns,0.036792
+hmg_top_eco2,max_delays_ns,57.5
+hmg_top_eco2,period_ns,7.5
+hmg_top_eco2,power_mw,122.511
+hmg_top_eco2,setup_slack_ns,1.45847
+hmg_top_eco2,synth_cells,13732
+hmg_top_eco2,timed_endpoints,26220
+hmg_top_eco2,wire_length_um,1.23875e+06

@@ -266,7 +266,7 @@ Netlist level
 
 The top bench runs on a netlist only through the sign-off's gatesim check, which runs each run of the list from
 three random starts and from all ones, on the synthesized and the final netlist. Release 1.2's netlists run the
-list above in the whole sign-off of ``signoff/hmg_top_eco2.toml`` (@GATESIM@).
+list above in the whole sign-off of ``signoff/hmg_top_eco2.toml``, whose record is ``runs/hmg_top_eco2.rst``.
 
 For release 1.1, a configuration under ``build/trial11`` took ``signoff/hmg_top_eco1.toml`` with a design file
 whose bench is release 1.2's (patches 20 and 40 as at a4d1633, whose ``reset_busy`` and ``busy_edges`` are those
@@ -284,7 +284,9 @@ netlists, as on the RTL (``signoff run build/trial11/hmg_top_eco1_busy.toml --on
 Sign-off function checks
 ------------------------
 
-@FUNCTION@
+The bench, coverage, mutants and gatesim checks of ``signoff/hmg_top_eco2.toml`` run in its whole sign-off, whose
+record is ``runs/hmg_top_eco2.rst``. The reset value of the busy counter is not in the mutants check's draw, which
+is why the bad-input runs above were made by hand.
 
 Failed or unchecked
 -------------------

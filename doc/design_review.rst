@@ -279,9 +279,125 @@ busy counter is loaded with 272 in reset, and the word taken at the first
 edge out of reset already sees 271. A receiver that keeps the 296 cycles
 after rst_n that the interface asks for never meets the case. The run fails
 on both releases, stays in the testbench patch and is left out of the
-sign-off list (``runs/eco1_tests.rst``). Whether the specification or the RTL
-changes is open, and whether the clearing sweep after reset ends before the
-first event of a frame started at 271 was not simulated.
+sign-off list (``runs/eco1_tests.rst``). Release 1.2 changes the RTL, and
+``reset_busy`` joins its sign-off list. Its simulation of release 1.1 with a
+frame started at 271 shows the clearing sweep after reset ended 22 cycles
+before the frame's first event read its bin (``runs/eco2_tests.rst``).
+
+Release 1.2 review
+==================
+
+The change of release 1.2 (the decoder's busy counter reset to 273, so that
+a FRAME_START is accepted 272 cycles after the first word out of reset) was
+reviewed against the requirements, the specification, the interface and
+``eco/30-busy-after-reset-rtl.patch``, by reading the patched RTL and by
+simulating it. Four cases were worked through cycle by cycle: rst_n in the
+middle of a frame, rst_n inside a clearing sweep, a range switch inside the
+busy time, and rd_rst_n alone while a bank is offered. The RTL does what the
+documents say in all four, and the review found no fault in it. Findings F1
+to F5 are about the documents and the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 20 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - The interface gave 272 cycles from the first word out of reset with
+       no word on releases 1.0 and 1.1, which accept 271. A receiver
+       verified from the interface against release 1.1 sees one FRAME_START
+       accepted that the interface refuses, and an error count 2 lower
+       (the FRAME_START and its FRAME_END).
+     - low
+     - The interface, section Resets, gives the busy time after reset of
+       each release.
+     - reset_busy and busy_edges, which fail on release 1.1 and pass on
+       release 1.2
+     - fixed in the documents, runs in ``runs/eco2_tests.rst``
+   * - F2
+     - Section Busy time put the sweep's last zero at about E + 271 and the
+       margin at about 11 cycles. The RTL writes it at E + 269, a margin of
+       13. The margin after reset, which this change moves, was not given
+       (23 cycles, 22 in releases 1.0 and 1.1).
+     - low
+     - Section Busy time gives both margins with their cycles.
+     - The sweep probe in ``make eco-sweep-probe``, which measures the
+       margin after FRAME_END in unit 0 of each tile and after a reset in
+       every unit
+     - fixed in the documents, 13 and 23 cycles measured
+   * - F3
+     - The interface let the core leave reset within 24 cycles and gave
+       296 = 24 + 272. If leaving reset at cycle 24 means the first word is
+       taken at cycle 25, the first FRAME_START accepted is at 297. The RTL
+       takes the word at cycle 10, so nothing fails today.
+     - low
+     - The bound is worded as the cycle of the first decoded word, in the
+       interface and the specification (sections Resets).
+     - reset_core, which learns 10 cycles and checks 2 to 24
+     - fixed in the documents
+   * - F4
+     - No run switched the range inside the busy time after rst_n or
+       started a frame at the interface's 304 cycles. The range-switch bench
+       switches only in the gap after a FRAME_END.
+     - low
+     - ``+test=reset_switch`` switches at rst_n + 40 and rst_n + 250 in both
+       directions, starts a frame at rst_n + 304, switches again in the gap
+       and starts the next frame at E + 280.
+     - reset_switch, joined to range_long in the sign-off bench list
+     - closed at RTL, 10 frames pass on both releases and in the sign-off's
+       bench. The netlist runs at 1b7d939 did not finish
+   * - F5
+     - The sweep margin after reset was checked only by a manual
+       early_start run with the probe loaded. The sign-off bench loads no
+       probe, so a change that takes 22 of the 23 cycles of margin would
+       still pass it. reset_sweep did not arm the probe.
+     - low
+     - reset_sweep arms the probe. ``make eco-sweep-probe`` runs early_start
+       and reset_sweep with the probe, in make signoff and in CI. The
+       sign-off bench still loads no probe, because its netlist runs have
+       no RTL instances to read.
+     - eco-sweep-probe, whose probe failed on the busy-200 mutant
+     - closed, eco-sweep-probe passed in make signoff at 1b7d939
+
+Rst_n in the middle of a frame. The first core edge comes 5 edges after
+rst_n rises, and the decoder takes its first word at core edge 7, 10 cycles
+after the rising edge (c0), where the count steps from 273 to 272. The word
+at c0 + 271 sees 1 and is refused and counted, with its FRAME_END. The word
+at c0 + 272 sees 0 and starts the frame. After a FRAME_END at E the count is
+loaded with 271 at E + 1, so both busy times end 272 cycles after their word.
+
+Rst_n inside a clearing sweep. The tile's sweep is held at bin 0 while in
+reset and restarts at c0, so bin b is zeroed at c0 + b + 4 and the last at
+c0 + 259, whatever the sweep had reached. The earliest first event reads at
+c0 + 282, a margin of 23 cycles. The frame that ended before the reset is
+lost and not counted.
+
+Range switch inside a busy time. The busy counter, the sweep and the frame
+window all run on the core tree, so a switch pauses them together and the
+margins hold in tree edges. A switch takes at most 7 edges from the tree
+against the 8 that the documents allow, so 280 cycles after a FRAME_END and
+304 after rst_n give at least 272 tree edges after the word that started the
+busy time.
+
+Rd_rst_n alone with a bank offered. rd_valid falls at once and the offered
+word does not move, even with rd_ready rising at the next rd_clk edge. The
+core enters link reset two or three cycles later and frees both banks, so
+the frame being read and the one waiting are lost and not counted. rd_rst_n
+reaches neither the decoder nor the tiles, and the change does not touch
+this path.
+
+The counter stays 9 bits wide, and only bit 0 changes its reset value. The
+chain runs from the swapped flop's output to the next scan input without the
+new inverter, so a shift is unchanged and only that chain position reads the
+counter bit inverted. The power-up shift of the release 1.2 netlist and the
+sign-off's equivalence check cover that point. The reference model already
+refused a FRAME_START until 272 cycles after the first decoded word, and
+agrees with the patched RTL.
 
 Mutant survivors
 ================

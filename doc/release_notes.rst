@@ -2,6 +2,150 @@
 Foxtrot-HMG release notes
 ==========================
 
+Release 1.2
+===========
+
+Release 1.2 is commit ``1b7d939``. It corrects the frame decoder's busy time
+after reset. Releases 1.0 and 1.1 accept a FRAME_START 271 core cycles after
+the first frame-stream word decoded out of reset, where the Foxtrot-HMG
+specification, section Busy time, refuses it until 272, as after every
+FRAME_END. Release 1.2 refuses it in that cycle and counts it in the error
+counter. Nothing else changes at the ports, and the header word is release
+1.1's.
+
+The change is a second functional ECO, on the routed and signed-off top of
+release 1.1. The RTL of release 1.0 and the patches of release 1.1 stay as
+released, and ``make eco-top`` (ECO_RELEASE 1.2, the default) applies the
+patches of both releases to a copy under ``build/`` and starts from release
+1.1's final top database. It contains:
+
+* ``eco/30-busy-after-reset-rtl.patch``: the decoder's busy counter resets to
+  273, because the first edge out of reset both steps the count and takes
+  the first word,
+* ``eco/40-reset-boundary-bench.patch``: the boundary runs ``busy_edges``,
+  ``readout_edges`` and ``reset_sweep``, the sweep probe run ``early_start``,
+  two bench checks at rst_n and one model case (``runs/eco2_tests.rst``),
+* the sign-off configuration ``signoff/hmg_top_eco2.toml``, with release
+  1.1's final top as its frozen start and the ECO's targets from its plan,
+* the specification's section Release 1.2 ECO, the interface's reset wait
+  with a range switch, and the integration notes' busy time after reset.
+
+Only bit 0 of the busy counter changes its reset value. The ECO swaps that
+register in place: the scan flop keeps its cell, place, clock leaf and scan
+connections, and an inverter at its D pin and another at its output give it
+the new reset value. Three cells were added and one removed by name, and
+five nets were routed again (``runs/hmg_top_eco2.rst``). No new placement,
+clock tree or tile was made.
+
+Erratum of releases 1.0 and 1.1
+-------------------------------
+
+Releases 1.0 and 1.1 accept a FRAME_START taken 271 core cycles after the
+first frame-stream word decoded out of reset, one cycle before the busy time
+ends. You meet this only if your receiver sends FRAME_START in exactly that
+cycle, 281 core cycles after rst_n rises. The frame is then taken like any
+other, and no error is counted. In simulation of release 1.1 with events on
+every lane from the first cycle that the frame allows, the clearing sweep
+after the reset had ended in every histogram unit 22 cycles before the
+frame's first event read its bin, and that frame and the frames after it
+matched the model with exact counts (``runs/eco2_tests.rst``, section Erratum
+of releases 1.0 and 1.1). The interface asks you to wait 296 cycles after
+rst_n before the first FRAME_START, and with that wait you never meet the
+case.
+
+Figures
+-------
+
+The table compares release 1.1's top (ECO top run 1) with release 1.2's (ECO
+top run 2). Release 1.1's figures are those of its own release, and release
+1.2's come from the sign-off run and the flat timing of ``1b7d939``.
+
+================================== ================= ===================
+Figure, hmg_top                    Release 1.1       Release 1.2
+================================== ================= ===================
+Setup, short range, slow corner    +1.458 ns         +1.458 ns
+Setup, long range, slow corner     +1.666 ns         +1.666 ns
+Hold, every mode, fast corner      +0.037 ns         +0.037 ns
+Flat setup, short range, slow      +0.497 ns         +0.497 ns
+Flat hold, every mode, fast        +0.040 ns         +0.040 ns
+Static IR drop, typical corner     0.57%             0.57%
+Power on the workload, typical     122.5 mW          122.5 mW
+Cells synthesized                  13,676            13,732
+================================== ================= ===================
+
+Synthesis of the patched top gives 56 more cells than release 1.1's, because
+its logic optimization also restructures unchanged modules when one register
+changes. The layout does not take that netlist's other modules, and the
+sign-off's equivalence check proves the layout equal to it.
+
+Sign-off
+--------
+
+Release 1.2 is not yet signed off at ``1b7d939``. ``make signoff`` on a
+fresh clone (``runs/make_signoff_1b7d939.txt``) built the tile, the release
+1.0 top and both ECOs, gave SIGNOFF PASS with ``--record`` on hmg_tile, and
+passed the kit's extra DRC rules on the tile, the stricter antenna deck, the
+sweep probe runs and every script of the project's own on the release 1.2
+top. Its sign-off of hmg_top_eco2 was stopped after its bench and coverage
+builds were ended from outside the run, and its extra-rules DRC of the top
+was ended by the out-of-memory killer while other runs went beside it. A
+second sign-off of hmg_top_eco2 on the same clone passed every check but
+gatesim, whose final-netlist build was ended the same way (12 of 13 items).
+``signoff run --release`` passed on hmg_tile, and the one on hmg_top_eco2
+was ended the same way (``runs/release_1.2.txt``). The top's whole sign-off,
+its release run and its extra-rules DRC must be run again one at a time.
+``signoff/pending`` is empty.
+
+The first make signoff of release 1.2, at ``3c47597``, failed the top's
+coverage check only, because the C++ compiler stopped on the line-coverage
+build of the testbench. ``1b7d939`` changes only the testbench patch
+(``runs/eco2_tests.rst``, section Coverage build).
+
+With this release the following are closed, apart from the top's sign-off
+runs above:
+
+* the busy time after reset, with ``reset_busy`` failing on release 1.1's
+  RTL and netlists and passing on release 1.2's,
+* the boundary runs of every reset and port, each of which fails on release
+  1.1 where it offers the busy time after reset, and which join the sign-off
+  bench list,
+* the mode-switch, four-state and power-up shift runs at the RTL, mixed and
+  netlist levels of the release 1.2 top, and the mutants of the patched top
+  (28 of 30, the two survivors of release 1.0),
+* the kit's extra DRC rules and the stricter antenna deck on the release 1.2
+  top, flat timing in every mode and corner, the clock trees, channels, cut
+  tracks and the floorplan check,
+* the review of the change (Foxtrot-HMG design review, section Release 1.2
+  review).
+
+Build and CI times
+------------------
+
+``make ci`` on a fresh clone of ``1b7d939`` with an empty HOME
+(``.ci/run``) took 1,197 s and gave 12 passed and 1 failed: the release 1.2
+testbench step, whose bench build was ended by the out-of-memory killer while
+three sign-off runs went beside it. It has not been run alone at this
+commit. ``make signoff`` did not finish (see Sign-off).
+
+Hand-off
+--------
+
+``make handoff`` hands over release 1.2 by default, with the records
+``eco2_tests.rst``, ``clock_trees_eco2.rst`` and ``hmg_top_eco2.rst``.
+``HANDOFF_RELEASE=1.1`` and ``HANDOFF_RELEASE=1.0`` hand over the earlier
+releases. Every release uses the tile of release 1.0.
+
+Not run
+-------
+
+* The first frame whose list starts exactly as the link reset after rd_rst_n
+  ends, because the documents give only a bound for that cycle.
+* The new boundary runs at netlist level, except through the sign-off's
+  gate-level runs of the bench list, and ``early_start``, whose probe names
+  RTL instances, at netlist level at all.
+* Dynamic IR drop, and timing and IR drop inside the tier, as for the
+  earlier releases.
+
 Release 1.1
 ===========
 
@@ -15,11 +159,12 @@ ports.
 The change is a functional ECO on the routed and signed-off top of release
 1.0 (top run 13). The RTL, testbench and model of release 1.0 stay as
 released, and the changes are the patches in ``eco/``, which make applies to
-a copy under ``build/``. The ECO stage (``make eco-top``) synthesizes the
-patched top, copies the changed registers' cones into top run 13's database,
-places the new cells beside the registers that they feed and routes only the
-touched nets. It keeps the floorplan, placement, pins and clock trees, and
-the tile is tile run 9 as before. It contains:
+a copy under ``build/``. The ECO stage (``make eco-top ECO_RELEASE=1.1``
+since release 1.2) synthesizes the patched top, copies the changed
+registers' cones into top run 13's database, places the new cells beside the
+registers that they feed and routes only the touched nets. It keeps the
+floorplan, placement, pins and clock trees, and the tile is tile run 9 as
+before. It contains:
 
 * ``eco/10-range-header-rtl.patch``: a two-flop range synchronizer on the
   core clock, the range beside the frame number in the decoder and the number
@@ -83,7 +228,8 @@ The new run ``+test=reset_busy`` fails on both releases and is left out of
 the sign-off list. The decoder accepts a FRAME_START 271 cycles after the
 core leaves reset, one cycle earlier than the specification's busy time. A
 receiver that keeps the 296 cycles after rst_n of the interface never meets
-the case (Foxtrot-HMG design review, section Release 1.1 review).
+the case (Foxtrot-HMG design review, section Release 1.1 review). Release
+1.2 corrects it, and its notes give the erratum of releases 1.0 and 1.1.
 
 Sign-off
 --------
@@ -160,7 +306,8 @@ beside other jobs. The same DRC alone at ``-j 4`` had taken 946 s.
 Hand-off
 --------
 
-``make handoff`` hands over release 1.1 by default: the ECO top's database,
+``make handoff HANDOFF_RELEASE=1.1`` hands over release 1.1 (it was the
+default until release 1.2): the ECO top's database,
 DEF, GDS, netlist, SPEF of each corner, LEF, Liberty of each mode and corner
 and SDC of each mode, with the tile's views of release 1.0, the records
 ``eco1_tests.rst``, ``clock_trees_eco1.rst`` and ``hmg_top_eco1.rst``, and a
@@ -228,7 +375,7 @@ standalone constraints of each mode, the mode-switch and clock-tree records
 and a manifest in ``build/handoff/``. The integration notes describe each
 file and how to place the block.
 
-``make handoff`` now hands over release 1.1 by default. Run ``make handoff
+``make handoff`` now hands over release 1.2 by default. Run ``make handoff
 HANDOFF_RELEASE=1.0`` for the top of this release, with the top's timing
 models of every mode.
 

@@ -7,7 +7,7 @@ testbench for it is ``eco/40-reset-boundary-bench.patch``. It touches only ``tb/
 applies after patches 10 and 20 with or without patch 30, so the same bench runs on both releases.
 
 Every run below was made with the simulator through ``make SIM_SRC=DIR TOP_BENCH=OUT top-bench-TEST``, where DIR
-is a copy of ``rtl tb tests model`` at commit acde983 with the patches applied in name order: 10, 20 and 40 for
+is a copy of ``rtl tb tests model`` at commit 1b7d939 with the patches applied in name order: 10, 20 and 40 for
 release 1.1, and 10, 20, 30 and 40 for release 1.2. ``early_start`` also takes ``TOP_BENCH_PROBE=yes``, and
 ``TOP_BENCH_ARGS=+release_busy=271`` where the table says so. The seed is 1 everywhere (SIM_SEED, which also seeds
 the random two-state start). A run repeats exactly at that seed.
@@ -170,7 +170,7 @@ and from ``readout_edges``::
 The release 1.1 run with ``+release_busy=271`` fails on release 1.2 because the start at c0 + 271 is now refused::
 
     [12196000] ERROR frame 800 was not delivered
-    [12206000] ERROR frame 801 counts: short 0, overflow 0, errors 2, expected 0, 0, 0
+    [12206000] ERROR frame 801 error count 2, expected 0 to 0
 
 Erratum of releases 1.0 and 1.1
 -------------------------------
@@ -266,7 +266,9 @@ Netlist level
 
 The top bench runs on a netlist only through the sign-off's gatesim check, which runs each run of the list from
 three random starts and from all ones, on the synthesized and the final netlist. Release 1.2's netlists run the
-list above in the whole sign-off of ``signoff/hmg_top_eco2.toml``, whose record is ``runs/hmg_top_eco2.rst``.
+list above in the whole sign-off of ``signoff/hmg_top_eco2.toml``, whose record is ``runs/hmg_top_eco2.rst``. At
+1b7d939 the twelve runs passed on the synthesized netlist from every start, and the build of the final netlist was
+ended by the out-of-memory killer, so the final netlist's runs at this commit were not made.
 
 For release 1.1, a configuration under ``build/trial11`` took ``signoff/hmg_top_eco1.toml`` with a design file
 whose bench is release 1.2's (patches 20 and 40 as at a4d1633, whose ``reset_busy`` and ``busy_edges`` are those
@@ -287,6 +289,23 @@ Sign-off function checks
 The bench, coverage, mutants and gatesim checks of ``signoff/hmg_top_eco2.toml`` run in its whole sign-off, whose
 record is ``runs/hmg_top_eco2.rst``. The reset value of the busy counter is not in the mutants check's draw, which
 is why the bad-input runs above were made by hand.
+
+Coverage build
+--------------
+
+The first make signoff with the bench list above, at 3c47597, failed the sign-off's coverage check. Its
+line-coverage build of the top bench stopped in the C++ compiler::
+
+    ERROR coverage     1 of 2 items passed, 1424 s
+            error run: make exited with 2: /tmp/cc04D3Qx.s:1335320: Error: symbol `_ZZ51Vbench___024root___eval_initial__TOP__Vtiming__5__1P16Vbench___024rootENKUlvE_clEv' is already defined
+
+The bench's main initial block, with every task inlined, becomes one C++ function, and every conditional
+expression in it gets a counter in a lambda of its own. That function held 35,909 of them, against 33,253 with the
+bench of a4d1633, before ``reset_switch``. Most come from ``step``, which drives the frame-stream word and the 16
+lanes through conditional expressions and is inlined at every call. At 1b7d939 ``step`` drives them through if
+statements, with the same values and the same order of random draws, and the function holds 18,093. The runs of
+the table Release 1.1 against release 1.2 were made again at 1b7d939 and give the figures there. The bad-input
+runs were made on the bench before this change.
 
 Failed or unchecked
 -------------------

@@ -11,11 +11,15 @@ hardened tile partitions (hmg_tile, 4 SRAMs each) and a top (hmg_top, 2 frame-bu
 
 Routed top of run 13 (`make top-routed-picture`), with T0, T1 and T2 along the bottom, T3 over T1 in the vertical arm,
 the frame-buffer banks at the north-west with the readout beside and below them, and the notch (shaded) blocked for
-cells, routing and power. Release 1.1's 95 ECO cells are not visible at this scale.
+cells, routing and power. The ECO cells of releases 1.1 and 1.2 are not visible at this scale.
 
 ## Releases
 
-- **Release 1.2, in progress:** a second functional ECO on release 1.1's routed top that corrects the frame decoder's busy time after reset to 272 cycles.
+- **Release 1.2** is commit `1b7d939`. It corrects the frame decoder's busy time after reset to 272 cycles, as a
+  second functional ECO on release 1.1's routed top (one register swapped in place, two inverters), signed off on
+  `signoff/hmg_top_eco2.toml`. It is not yet signed off: the tile passed, and the top's sign-off, release run and
+  extra-rules DRC at this commit were ended by memory exhaustion and must run again (`runs/make_signoff_1b7d939.txt`,
+  `runs/release_1.2.txt`).
 - **Release 1.1** is commit `adb94b6`. It adds the range in which a frame was taken to bit 6 of the readout header, as
   a functional ECO on release 1.0's routed top, signed off on `signoff/hmg_top_eco1.toml`. Its `make signoff` and
   release runs passed on fresh clones (`runs/make_signoff_adb94b6.txt`, `runs/release_1.1.txt`).
@@ -24,7 +28,7 @@ cells, routing and power. Release 1.1's 95 ECO cells are not visible at this sca
 
 ## Targets and results
 
-The figures in this README come from `make signoff` at `adb94b6` (release 1.1, ECO top run 1 on top run 13, tile
+The figures in this README come from `make signoff` and the top's sign-off run at `1b7d939` (release 1.2, ECO top run 2 on ECO top run 1, tile
 run 9) unless the row names another run. The power and IR-drop figures are estimates at the typical corner.
 
 | Target | Limit | Measured | Run |
@@ -32,51 +36,57 @@ run 9) unless the row names another run. The power and IR-drop figures are estim
 | Sustained events per cycle | at least 16 | 16.00 | testbench workload |
 | List complete after frame end, K = 4 | at most 560 cycles | 549 (four 256-entry lists) | testbench workload |
 | Header bit 6 equal to the frame's range | every frame | 37 of 37 frames over 34 range switches | `make eco-mode-switch-rtl`, `-mixed`, `-gate` |
+| First FRAME_START accepted after reset and after FRAME_END | 272 cycles after the first decoded word or E | 272, refused at 271 | testbench `reset_busy`, `busy_edges`, sign-off bench |
 | Tile setup, short / long range, slow corner, and hold, fast corner | 0 ns | +0.370 / +1.695 ns, +0.050 ns | tile run 9, sign-off |
-| Top setup, short / long range, slow corner, and hold, every mode, fast corner | 0 ns | +1.459 / +1.666 ns, +0.037 ns | ECO top run 1, sign-off |
-| Flat timing with every tile's parasitics, setup short range slow, hold every mode fast | 0 ns | +0.497 ns, +0.040 ns | ECO top run 1, `make eco-flat-timing` |
-| Core clock insertion (port through the muxes, both functional modes) and skew across tiles and top | 5.1 ns, 0.7 ns | 3.58 to 4.01 ns, 0.423 ns | ECO top run 1, `make eco-clock-report` |
-| rd_clk insertion and skew | 3.0 ns, 0.5 ns | 1.45 to 1.58 ns, 0.134 ns | ECO top run 1, `make eco-clock-report` |
-| Duty-cycle distortion at tile clock pins | reported | 17 to 19 ps slow, 8 to 11 ps fast | ECO top run 1, `runs/clock_trees_eco1.rst` |
-| Clock-pin slew, typical corner | at most 150 ps | 94.6 ps | ECO top run 1, sign-off |
+| Top setup, short / long range, slow corner, and hold, every mode, fast corner | 0 ns | +1.458 / +1.666 ns, +0.037 ns | ECO top run 2, sign-off |
+| Flat timing with every tile's parasitics, setup short range slow, hold every mode fast | 0 ns | +0.497 ns, +0.040 ns | ECO top run 2, `make eco-flat-timing` |
+| Core clock insertion (port through the muxes, both functional modes) and skew across tiles and top | 5.1 ns, 0.7 ns | 3.58 to 4.01 ns, 0.423 ns | ECO top run 2, `make eco-clock-report` |
+| rd_clk insertion and skew | 3.0 ns, 0.5 ns | 1.45 to 1.58 ns, 0.134 ns | ECO top run 2, `make eco-clock-report` |
+| Duty-cycle distortion at tile clock pins | reported | 17 to 19 ps slow, 8 to 11 ps fast | ECO top run 2, `runs/clock_trees_eco2.rst` |
+| Clock-pin slew, typical corner | at most 150 ps | 94.6 ps | ECO top run 2, sign-off |
 | Shortest clock phase at any tile clock pin across range switches | at least 3.75 ns | 3.750 ns in simulation, 3.731 ns static low phase | `make eco-mode-switch-*` at RTL, mixed and netlist level, and the clock report |
 | Tile utilization (cells, taps and macros over core) | 53% +/- 3 | 52.9% | tile run 9, `make utilization-tile` |
-| Channels between tiles | at most 40 um | 39.84 um (A, B, top-region channel), 37.80 um (spine) | ECO top run 1, `make eco-channels` |
-| Track use of each cut | 60% | at most 34.4% (spine), read on the final DEF | ECO top run 1, `make eco-cut-tracks` |
-| Static IR drop, tile / top | 1.5% each | 0.024% / 0.57% | tile run 9 / ECO top run 1, sign-off |
-| Power on the workload, typical corner | reported | 23.0 mW a tile, 122.5 mW the block | tile run 9 and ECO top run 1, sign-off |
+| Channels between tiles | at most 40 um | 39.84 um (A, B, top-region channel), 37.80 um (spine) | ECO top run 2, `make eco-channels` |
+| Track use of each cut | 60% | at most 34.4% (spine), read on the final DEF | ECO top run 2, `make eco-cut-tracks` |
+| Static IR drop, tile / top | 1.5% each | 0.024% / 0.57% | tile run 9 / ECO top run 2, sign-off |
+| Power on the workload, typical corner | reported | 23.0 mW a tile, 122.5 mW the block | tile run 9 and ECO top run 2, sign-off |
 | Die area, tile / top | 1,124,000 / 7,700,000 um2 | 1,123,912 / 7,697,475 um2 | sign-off goals |
-| ECO cells added, removed, resized, moved | at most 101, at most 7, 0, 0 | 95, 7, 0, 0 | ECO top run 1, sign-off goals and [frozen] |
-| ECO nets routed again | at most 241 | 236 | ECO top run 1, sign-off goals |
+| ECO cells added, removed, resized, moved | at most 5, at most 1, 0, 0 | 3, 1, 0, 0 | ECO top run 2, sign-off goals and [frozen] |
+| ECO nets routed again | at most 24 | 5 | ECO top run 2, sign-off goals |
 | Tile cells, planned 14,000 (limit of the specification 28,000) | estimate | 14,772 synthesized, 18,322 final | tile run 9 |
-| Top cells, planned 9,000 (limit of the specification 18,000) | estimate | 13,676 synthesized, 17,440 placed in top run 13, with 95 added and 7 removed by the ECO | ECO top run 1 |
+| Top cells, planned 9,000 (limit of the specification 18,000) | estimate | 13,732 synthesized, 17,440 placed in top run 13, with 98 added and 8 removed by the two ECOs | ECO top run 2 |
 
 ## What is closed and what is open
 
-Closed: every check of the sign-off command on the tile, the release 1.0 top and the ECO top, the kit's extra DRC rules,
-the stricter antenna deck and every script of the project's own (release notes, section Release 1.1). Coverage is
-99.4% of lines and 97.4% of branches at the top and 100% at the tile, and the testbench catches 28 of 30 mutants at
-each level and 20 of 20 control mutants.
+Closed: every check of the sign-off command on the tile, the kit's extra DRC rules on the tile, the stricter antenna
+deck and every script of the project's own on the release 1.2 top (release notes, section Release 1.2). The busy time after
+reset is corrected, and `reset_busy` and the reset boundary runs fail on release 1.1 and pass on release 1.2
+(`runs/eco2_tests.rst`, with the erratum of releases 1.0 and 1.1). Coverage is 99.4% of lines and 97.4% of branches
+at the top and 100% at the tile, and the testbench catches 28 of 30 mutants at each level and 20 of 20 control
+mutants.
 
-Open: nothing in `signoff/pending`. The run `+test=reset_busy` fails on both releases, because the decoder accepts a
-FRAME_START 271 cycles after the core leaves reset, where the specification's busy time refuses it until 272. A
-receiver that waits the 296 cycles after rst_n that the interface asks for never meets the case, and the run stays
-out of the sign-off list until the specification or the RTL is changed (design review, section Release 1.1 review).
-Release 1.2 changes the RTL. Dynamic IR drop and electromigration, the block's timing and IR drop inside the tier,
-and a formal proof of the tile's two surviving mutants were not run (release notes, integration notes).
+Open: release 1.2's top has no SIGNOFF PASS at `1b7d939`. Every check of its sign-off there passed except gatesim,
+whose build was ended by memory exhaustion, and its release run and extra-rules DRC did not finish; CI there failed
+its release 1.2 testbench step for the same reason. Nothing is in `signoff/pending`. Dynamic IR drop and electromigration, the block's timing and IR drop inside the
+tier, a formal proof of the tile's two surviving mutants, and the first frame whose list starts exactly as a readout
+link reset ends were not run (release notes, integration notes).
 
 ## Building
 
 `make ci` runs the checks that every change must pass (the Python tests, the function sign-off with mutants, the flow
 through global placement, the equivalence proof, the early sign-off and the floorplan check) and ends with a line
-`N passed, N failed`.
+`N passed, N failed`. It checks two configurations: `signoff/hmg_top_eco2.toml` (lock, design and testbench), because
+release 1.2's patches, model and bench list are where changes land now, and `signoff/hmg_tile.toml` and
+`signoff/hmg_top.toml` (lock, design, testbench, coverage and mutants, then the early sign-off), because release 1.0's
+RTL and constraints are the base that every release builds on. The layouts are checked by `make signoff`.
 
-`make signoff` rebuilds every layout to GDS from a clean checkout, runs the full sign-off on each level and the
-project's own scripts, and ends with `MAKE SIGNOFF PASS` or `MAKE SIGNOFF FAIL` (logs in `build/make_signoff/logs/`).
-With `SIGNOFF_FLAGS=--record` it records the figures in `runs/signoff.csv`.
+`make signoff` rebuilds the tile, the release 1.0 top and both ECOs to GDS from a clean checkout, runs the full sign-off
+on the tile and the release 1.2 top with the project's own scripts, and ends with `MAKE SIGNOFF PASS` or
+`MAKE SIGNOFF FAIL` (logs in `build/make_signoff/logs/`). With `EARLIER_TOPS=yes` it signs off the tops of releases
+1.0 and 1.1 too, and with `SIGNOFF_FLAGS=--record` it records the figures in `runs/signoff.csv`.
 
 `make handoff`, run after `make signoff`, gathers the views that chip integration needs in `build/handoff/`. It hands
-over release 1.1 by default and release 1.0 with `HANDOFF_RELEASE=1.0` (integration notes, section Hand-off views).
+over release 1.2 by default, and release 1.1 or 1.0 with `HANDOFF_RELEASE=1.1` or `1.0` (integration notes, section Hand-off views).
 
 To build, you need the `signoff` command (only its SIGNOFF PASS counts as signed off), the synthesis, place-and-route,
 simulation and equivalence tools of `tools/README.rst`, and OpenROAD and its flow scripts with the IHP SG13G2 platform

@@ -137,20 +137,19 @@ if [ $built = yes ]; then
   ) &
   levels=$!
 
-  # Check the tile and the newest top with the kit's extra DRC rules, which the configurations leave out. The
+  # Check the tile with the kit's extra DRC rules, which the configurations leave out, beside the sign-off runs. The
   # earlier tops passed them at their own releases.
-  extra=()
-  for level in hmg_tile $NEWEST; do
-    jobs=$TILE_DRC_JOBS
-    [ $level != hmg_tile ] && jobs=$TOP_DRC_JOBS
-    copy=$OUT/extra_rules_$level.toml
+  extra_drc() {
+    local level=$1 jobs=$2
+    local copy=$OUT/extra_rules_$level.toml
     if extra_rules_config signoff/$level.toml "$copy"; then
-      run_drc extra-drc-$level "$copy" build/signoff/extra_rules_$level -j "$jobs" &
-      extra+=($!)
+      run_drc extra-drc-$level "$copy" build/signoff/extra_rules_$level -j "$jobs"
     else
       verdict extra-drc-$level FAIL "(no extra_rules line to turn on in signoff/$level.toml)"
     fi
-  done
+  }
+  extra_drc hmg_tile "$TILE_DRC_JOBS" &
+  extra=$!
 
   # Simulate the tile's chains, the newest top's sweeps with the probe, and the newest top at three levels: power-up
   # shift, four-state and range switch
@@ -183,8 +182,13 @@ if [ $built = yes ]; then
 
   wait $benches
   wait $antennas
-  wait "${extra[@]}"
+  wait $extra
   wait $levels
+
+  # Check the newest top with the extra rules only after its sign-off run: the two together, each 7 to 10 GB at its
+  # peak (the rules' DRC and the netlist simulation's C++ build), with the other runs beside them, have exceeded a
+  # 47 GB machine's memory
+  extra_drc $NEWEST "$TOP_DRC_JOBS"
 else
   for name in signoff-hmg_tile signoff-$NEWEST extra-drc-hmg_tile extra-drc-$NEWEST \
     scan-tile eco-sweep-probe eco-powerup-scan-rtl eco-four-state-rtl eco-mode-switch-rtl eco-powerup-scan-mixed eco-four-state-mixed \

@@ -349,8 +349,9 @@ to F5 are about the documents and the testbench.
        directions, starts a frame at rst_n + 304, switches again in the gap
        and starts the next frame at E + 280.
      - reset_switch, joined to range_long in the sign-off bench list
-     - closed at RTL, 10 frames pass on both releases and in the sign-off's
-       bench. The netlist runs at 1b7d939 did not finish
+     - closed, 10 frames pass at RTL on both releases and in the sign-off's
+       bench, and range_long,reset_switch passed on release 1.2's
+       synthesized and final netlists in make signoff at b96ee59
    * - F5
      - The sweep margin after reset was checked only by a manual
        early_start run with the probe loaded. The sign-off bench loads no
@@ -362,7 +363,7 @@ to F5 are about the documents and the testbench.
        sign-off bench still loads no probe, because its netlist runs have
        no RTL instances to read.
      - eco-sweep-probe, whose probe failed on the busy-200 mutant
-     - closed, eco-sweep-probe passed in make signoff at 1b7d939
+     - closed, eco-sweep-probe passed in make signoff at 1b7d939 and b96ee59
 
 Rst_n in the middle of a frame. The first core edge comes 5 edges after
 rst_n rises, and the decoder takes its first word at core edge 7, 10 cycles

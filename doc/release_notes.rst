@@ -5,7 +5,7 @@ Foxtrot-HMG release notes
 Release 1.2
 ===========
 
-Release 1.2 is commit ``1b7d939``. It corrects the frame decoder's busy time
+Release 1.2 is commit ``b96ee59``. It corrects the frame decoder's busy time
 after reset. Releases 1.0 and 1.1 accept a FRAME_START 271 core cycles after
 the first frame-stream word decoded out of reset, where the Foxtrot-HMG
 specification, section Busy time, refuses it until 272, as after every
@@ -58,7 +58,8 @@ Figures
 
 The table compares release 1.1's top (ECO top run 1) with release 1.2's (ECO
 top run 2). Release 1.1's figures are those of its own release, and release
-1.2's come from the sign-off run and the flat timing of ``1b7d939``.
+1.2's come from the sign-off run and the flat timing of ``make signoff`` at
+``b96ee59``.
 
 ================================== ================= ===================
 Figure, hmg_top                    Release 1.1       Release 1.2
@@ -81,28 +82,32 @@ sign-off's equivalence check proves the layout equal to it.
 Sign-off
 --------
 
-Release 1.2 is not yet signed off at ``1b7d939``. ``make signoff`` on a
-fresh clone (``runs/make_signoff_1b7d939.txt``) built the tile, the release
-1.0 top and both ECOs, gave SIGNOFF PASS with ``--record`` on hmg_tile, and
-passed the kit's extra DRC rules on the tile, the stricter antenna deck, the
-sweep probe runs and every script of the project's own on the release 1.2
-top. Its sign-off of hmg_top_eco2 was stopped after its bench and coverage
-builds were ended from outside the run, and its extra-rules DRC of the top
-was ended by the out-of-memory killer while other runs went beside it. A
-second sign-off of hmg_top_eco2 on the same clone passed every check but
-gatesim, whose final-netlist build was ended the same way (12 of 13 items).
-``signoff run --release`` passed on hmg_tile, and the one on hmg_top_eco2
-was ended the same way (``runs/release_1.2.txt``). The top's whole sign-off,
-its release run and its extra-rules DRC must be run again one at a time.
+Release 1.2 is signed off at ``b96ee59``, whose design, flow and sign-off
+configurations are those of ``1b7d939``. ``make signoff`` on a fresh clone
+with ``SIGNOFF_FLAGS=--record`` (``runs/make_signoff_b96ee59.txt``) built
+the tile, the release 1.0 top and both ECOs, gave SIGNOFF PASS on hmg_tile
+(29 checks passed) and on hmg_top_eco2 (31 checks passed), passed the kit's
+extra DRC rules on both layouts, the stricter antenna deck, the sweep probe
+runs and every script of the project's own on the release 1.2 top, and
+ended with MAKE SIGNOFF PASS, 28 of 28 steps. The record runs left
+``runs/signoff.csv`` unchanged. ``signoff run --release`` then passed on
+hmg_tile and on hmg_top_eco2 on the same clone (``runs/release_1.2.txt``).
 ``signoff/pending`` is empty.
+
+At ``1b7d939`` the same runs did not finish: the top's sign-off, its release
+run and its extra-rules DRC were ended by the out-of-memory killer while
+several sign-off runs, the DRC and CI went side by side
+(``runs/make_signoff_1b7d939.txt``). ``b96ee59`` changes ``make signoff`` to
+run the top's extra-rules DRC after the sign-off runs instead of beside
+them, because that DRC and the top's netlist-simulation build each take 7 to
+10 GB at their peak.
 
 The first make signoff of release 1.2, at ``3c47597``, failed the top's
 coverage check only, because the C++ compiler stopped on the line-coverage
 build of the testbench. ``1b7d939`` changes only the testbench patch
 (``runs/eco2_tests.rst``, section Coverage build).
 
-With this release the following are closed, apart from the top's sign-off
-runs above:
+With this release the following are closed:
 
 * the busy time after reset, with ``reset_busy`` failing on release 1.1's
   RTL and netlists and passing on release 1.2's,
@@ -121,11 +126,19 @@ runs above:
 Build and CI times
 ------------------
 
-``make ci`` on a fresh clone of ``1b7d939`` with an empty HOME
-(``.ci/run``) took 1,197 s and gave 12 passed and 1 failed: the release 1.2
-testbench step, whose bench build was ended by the out-of-memory killer while
-three sign-off runs went beside it. It has not been run alone at this
-commit. ``make signoff`` did not finish (see Sign-off).
+``make ci`` on a fresh clone of ``b96ee59`` with an empty HOME
+(``.ci/run``), with nothing else running, took 1,455 s and passed all 13
+steps. Its longest step was release 1.2's function sign-off (lock, design
+and testbench of ``signoff/hmg_top_eco2.toml``, 1,098 s), beside release
+1.0's top and tile function sign-offs (767 s and 663 s). At ``1b7d939`` it
+had taken 1,197 s and failed that step, whose bench build was ended by the
+out-of-memory killer while three sign-off runs went beside it.
+
+``make signoff`` with ``SIGNOFF_FLAGS=--record`` took 125 minutes on a fresh
+clone of ``b96ee59`` (15 cores, 47 GB): 7 minutes of builds, the tile's
+sign-off (1,057 s) and then the top's (4,260 s), with the tile's extra-rules
+DRC (2,612 s at ``-j 2``), the antenna decks and the project's scripts
+beside them, and last the top's extra-rules DRC (1,798 s at ``-j 4``).
 
 Hand-off
 --------
@@ -133,7 +146,9 @@ Hand-off
 ``make handoff`` hands over release 1.2 by default, with the records
 ``eco2_tests.rst``, ``clock_trees_eco2.rst`` and ``hmg_top_eco2.rst``.
 ``HANDOFF_RELEASE=1.1`` and ``HANDOFF_RELEASE=1.0`` hand over the earlier
-releases. Every release uses the tile of release 1.0.
+releases. Every release uses the tile of release 1.0. On the clone of
+``b96ee59`` on which ``make signoff`` passed, ``make handoff`` gathered 37
+files of release 1.2 with their manifest.
 
 Not run
 -------

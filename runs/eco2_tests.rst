@@ -268,7 +268,10 @@ The top bench runs on a netlist only through the sign-off's gatesim check, which
 three random starts and from all ones, on the synthesized and the final netlist. Release 1.2's netlists run the
 list above in the whole sign-off of ``signoff/hmg_top_eco2.toml``, whose record is ``runs/hmg_top_eco2.rst``. At
 1b7d939 the twelve runs passed on the synthesized netlist from every start, and the build of the final netlist was
-ended by the out-of-memory killer, so the final netlist's runs at this commit were not made.
+ended by the out-of-memory killer. In ``make signoff`` at b96ee59, whose bench and design are those of 1b7d939, the
+gatesim check passed 24 of 24 items: each of the twelve runs, ``reset_core,busy_edges`` and ``errors,reset_busy``
+among them, passed on the synthesized and on the final netlist from seed1, seed2, seed3 and all ones
+(``runs/make_signoff_b96ee59.txt``).
 
 For release 1.1, a configuration under ``build/trial11`` took ``signoff/hmg_top_eco1.toml`` with a design file
 whose bench is release 1.2's (patches 20 and 40 as at a4d1633, whose ``reset_busy`` and ``busy_edges`` are those

@@ -84,13 +84,14 @@ parasitics (``make eco-flat-timing``) meets in every mode and corner with the fi
 Sign-off
 --------
 
-At 1b7d939 the sign-off of the configuration has not passed as a whole. A run on a fresh clone
-(``runs/make_signoff_1b7d939.txt``) passed every check but gatesim, whose final-netlist build was ended by the
-out-of-memory killer while other runs went beside it (12 of 13 items). Coverage passed there (3 of 3 items),
-which had failed at 3c47597. The frozen check found no change beyond the two names of the swapped register, and
-the goals check passed (8 of 8 items). The mutants check caught 28 of 30, and its two survivors are release 1.0's.
-An earlier whole sign-off of the same layout, with the bench before ``reset_sweep`` and ``reset_switch``, passed
-(31 checks), and the kit's extra DRC rules passed on the layout then (3 of 3 items, 871 s at ``-j 4``).
+The whole sign-off of the configuration passed with ``--record`` in ``make signoff`` on a fresh clone of b96ee59,
+whose design, flow and configurations are those of 1b7d939 (``runs/make_signoff_b96ee59.txt``): SIGNOFF PASS,
+31 checks passed in 4,260 s at ``-j 5``, with nothing else running until its end. The frozen check found no
+change beyond the two names of the swapped register (7 of 7 items), the goals check passed (8 of 8 items),
+gatesim passed 24 of 24 items on the synthesized and the final netlist, coverage 3 of 3, and the mutants check
+caught 28 of 30, its two survivors (26 and 28) being release 1.0's. The record run left ``runs/signoff.csv``
+unchanged. The kit's extra DRC rules then passed on the layout (3 of 3 items, 1,798 s at ``-j 4``), and
+``signoff run --release`` passed on the same clone (``runs/release_1.2.txt``).
 
 What failed or was not checked
 ------------------------------
@@ -101,5 +102,6 @@ What failed or was not checked
   stopped in the C++ compiler. Every other check of that run passed, on the same layout. 1b7d939 changes only the
   testbench (``runs/eco2_tests.rst``, section Coverage build).
 - At 1b7d939 the whole sign-off, the release run and the extra-rules DRC of this layout were ended by memory
-  exhaustion and were not run again. They must run one at a time.
+  exhaustion while they ran beside other sign-off runs and CI (``runs/make_signoff_1b7d939.txt``). They passed
+  at b96ee59, which changes only the order of ``make signoff`` and the records.
 - Dynamic IR drop and timing inside the tier were not run, as for the earlier releases.

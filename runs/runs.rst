@@ -45,7 +45,7 @@ Run   Stage reached                 WNS / TNS (ns)   Long WNS  Hold (ns) Overflo
 12    GDS, whole sign-off PASS      +1.194 / 0       +1.835    +0.045    54               0          5,032,037
 13    make signoff PASS             +1.463 / 0       +1.666    +0.041    64               0          5,032,852
 ECO 1 make signoff PASS, ECO on 13  +1.459 / 0       +1.666    +0.037    not rerun        0          5,034,022
-ECO 2 sign-off, gatesim open        +1.458 / 0       +1.666    +0.037    not rerun        0          5,034,033
+ECO 2 make signoff PASS, on ECO 1   +1.458 / 0       +1.666    +0.037    not rerun        0          5,034,033
 ===== ============================= ================ ========= ========= ================ ========== ===========
 
 Top figures up to run 8 are the flow's own after global-route repair. Run 10's are the sign-off's (setup and
@@ -58,7 +58,8 @@ ECO run 1 is release 1.1's top: the functional ECO that adds the range bit, made
 database (hmg_top_eco1.rst). Only its 184 touched nets were routed again, so it has no overflow figure of its own.
 ECO run 2 is release 1.2's top: the functional ECO that corrects the busy time after reset, made by make eco-top on
 ECO run 1's database (hmg_top_eco2.rst). It swapped one register in place, added two inverters and routed five nets
-again. Both ECO rows give the same slack of 1.45847 ns, which ECO run 1's record rounds up.
+again (make_signoff_b96ee59.txt, release_1.2.txt). Both ECO rows give the same slack of 1.45847 ns, which ECO run
+1's record rounds up.
 
 Records
 -------
@@ -145,8 +146,11 @@ Each record is a file under runs/, named in the last column.
      - Insertion and skew of every tree by mode, from make eco-clock-trees
      - runs/clock_trees_eco2.rst
    * - ECO top run 2 and tile run 9
-     - The make signoff run of release 1.2, which did not finish
+     - The make signoff run at 1b7d939, which did not finish
      - runs/make_signoff_1b7d939.txt
+   * - ECO top run 2 and tile run 9
+     - The whole make signoff run of release 1.2
+     - runs/make_signoff_b96ee59.txt
    * - ECO top run 2 and tile run 9
      - The release runs of release 1.2
      - runs/release_1.2.txt

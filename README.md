@@ -15,11 +15,10 @@ cells, routing and power. The ECO cells of releases 1.1 and 1.2 are not visible 
 
 ## Releases
 
-- **Release 1.2** is commit `1b7d939`. It corrects the frame decoder's busy time after reset to 272 cycles, as a
+- **Release 1.2** is commit `b96ee59`. It corrects the frame decoder's busy time after reset to 272 cycles, as a
   second functional ECO on release 1.1's routed top (one register swapped in place, two inverters), signed off on
-  `signoff/hmg_top_eco2.toml`. It is not yet signed off: the tile passed, and the top's sign-off, release run and
-  extra-rules DRC at this commit were ended by memory exhaustion and must run again (`runs/make_signoff_1b7d939.txt`,
-  `runs/release_1.2.txt`).
+  `signoff/hmg_top_eco2.toml`. Its `make signoff` and release runs passed on a fresh clone
+  (`runs/make_signoff_b96ee59.txt`, `runs/release_1.2.txt`).
 - **Release 1.1** is commit `adb94b6`. It adds the range in which a frame was taken to bit 6 of the readout header, as
   a functional ECO on release 1.0's routed top, signed off on `signoff/hmg_top_eco1.toml`. Its `make signoff` and
   release runs passed on fresh clones (`runs/make_signoff_adb94b6.txt`, `runs/release_1.1.txt`).
@@ -28,7 +27,7 @@ cells, routing and power. The ECO cells of releases 1.1 and 1.2 are not visible 
 
 ## Targets and results
 
-The figures in this README come from `make signoff` and the top's sign-off run at `1b7d939` (release 1.2, ECO top run 2 on ECO top run 1, tile
+The figures in this README come from `make signoff` at `b96ee59` (release 1.2, ECO top run 2 on ECO top run 1, tile
 run 9) unless the row names another run. The power and IR-drop figures are estimates at the typical corner.
 
 | Target | Limit | Measured | Run |
@@ -58,18 +57,17 @@ run 9) unless the row names another run. The power and IR-drop figures are estim
 
 ## What is closed and what is open
 
-Closed: every check of the sign-off command on the tile, the kit's extra DRC rules on the tile, the stricter antenna
-deck and every script of the project's own on the release 1.2 top (release notes, section Release 1.2). The busy time after
-reset is corrected, and `reset_busy` and the reset boundary runs fail on release 1.1 and pass on release 1.2
-(`runs/eco2_tests.rst`, with the erratum of releases 1.0 and 1.1). Coverage is 99.4% of lines and 97.4% of branches
-at the top and 100% at the tile, and the testbench catches 28 of 30 mutants at each level and 20 of 20 control
-mutants.
+Closed: SIGNOFF PASS on the tile and on the release 1.2 top (`signoff/hmg_top_eco2.toml`), both with `--record` in
+`make signoff` and with `--release` on a fresh clone of `b96ee59`, and with them the kit's extra DRC rules, the
+stricter antenna deck and every script of the project's own on the release 1.2 layout (release notes, section
+Release 1.2). The busy time after reset is corrected, and `reset_busy` and the reset boundary runs fail on release 1.1
+and pass on release 1.2 (`runs/eco2_tests.rst`, with the erratum of releases 1.0 and 1.1). Coverage is 99.4% of lines
+and 97.4% of branches at the top and 100% at the tile, and the testbench catches 28 of 30 mutants at each level and
+20 of 20 control mutants.
 
-Open: release 1.2's top has no SIGNOFF PASS at `1b7d939`. Every check of its sign-off there passed except gatesim,
-whose build was ended by memory exhaustion, and its release run and extra-rules DRC did not finish; CI there failed
-its release 1.2 testbench step for the same reason. Nothing is in `signoff/pending`. Dynamic IR drop and electromigration, the block's timing and IR drop inside the
-tier, a formal proof of the tile's two surviving mutants, and the first frame whose list starts exactly as a readout
-link reset ends were not run (release notes, integration notes).
+Open: nothing is in `signoff/pending`. Dynamic IR drop and electromigration, the block's timing and IR drop inside
+the tier, a formal proof of the tile's two surviving mutants, and the first frame whose list starts exactly as a
+readout link reset ends were not run (release notes, integration notes).
 
 ## Building
 
@@ -83,7 +81,8 @@ RTL and constraints are the base that every release builds on. The layouts are c
 `make signoff` rebuilds the tile, the release 1.0 top and both ECOs to GDS from a clean checkout, runs the full sign-off
 on the tile and the release 1.2 top with the project's own scripts, and ends with `MAKE SIGNOFF PASS` or
 `MAKE SIGNOFF FAIL` (logs in `build/make_signoff/logs/`). With `EARLIER_TOPS=yes` it signs off the tops of releases
-1.0 and 1.1 too, and with `SIGNOFF_FLAGS=--record` it records the figures in `runs/signoff.csv`.
+1.0 and 1.1 too, and with `SIGNOFF_FLAGS=--record` it records the figures in `runs/signoff.csv`. At `b96ee59` it
+took 125 minutes on 15 cores (release notes, section Build and CI times).
 
 `make handoff`, run after `make signoff`, gathers the views that chip integration needs in `build/handoff/`. It hands
 over release 1.2 by default, and release 1.1 or 1.0 with `HANDOFF_RELEASE=1.1` or `1.0` (integration notes, section Hand-off views).

@@ -1,0 +1,5 @@
+# Tile constraints, 150 MHz grade, long range
+
+set hclk_a_period 6.667
+set tile_mode long_range
+source [file join [file dirname [info script]] hmg_tile_grade.sdc]

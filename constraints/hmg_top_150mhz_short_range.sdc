@@ -1,0 +1,5 @@
+# Top constraints, 150 MHz grade, short range
+
+set hclk_a_period 6.667
+set top_mode short_range
+source [file join [file dirname [info script]] hmg_top_grade.sdc]

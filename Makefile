@@ -11,14 +11,33 @@ STA ?= sta
 PYTHON ?= python3
 export FLOW_HOME PDK_ROOT
 
+# Speed grade: release 1.2's 133.33 MHz when empty, or one of GRADES, each with its settings file and build folder
+GRADE ?=
+GRADES := 150mhz
+ifeq ($(GRADE),)
 BUILD := build
+GRADE_TAG :=
+HCLK_A_PERIOD := 7.5
+else
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is none of $(GRADES))
+endif
+BUILD := build/$(GRADE)
+GRADE_TAG := _$(GRADE)
+GRADE_SETTINGS := flow/grades/$(GRADE).mk
+include $(GRADE_SETTINGS)
+endif
+export HMG_BUILD := $(BUILD)
+export HMG_GRADE := $(GRADE)
+
 include tools/tools.mk
 
 # Tile sources
 TILE_SOURCES ?= $(addprefix rtl/,hmg_pkg.sv hmg_clk_gate.sv hmg_sram_2p256x16.sv hmg_hist_unit.sv hmg_ingress.sv \
   hmg_tile_ctrl.sv hmg_cluster_extract.sv hmg_tile_merge.sv hmg_tile.sv)
-TILE_SDC ?= constraints/hmg_tile_short_range.sdc
-TILE_SDC_LONG ?= constraints/hmg_tile_long_range.sdc
+TILE_SDC ?= constraints/hmg_tile$(GRADE_TAG)_short_range.sdc
+TILE_SDC_LONG ?= constraints/hmg_tile$(GRADE_TAG)_long_range.sdc
+TILE_SDC_SHARED := constraints/hmg_tile_common.sdc $(if $(GRADE),constraints/hmg_tile_grade.sdc $(GRADE_SETTINGS))
 TILE_FLOW_FILES := $(sort $(wildcard flow/tile/*.tcl)) flow/tile/config.mk
 
 # Tile folders
@@ -61,7 +80,7 @@ tile: gds-tile
 
 # Synthesis
 $(TILE_STAMP)/synth.sha: FORCE
-	$(call stamp,$(TILE_SOURCES) $(TILE_SDC) constraints/hmg_tile_common.sdc $(SYNTH_SCRIPT) tools/tools.mk)
+	$(call stamp,$(TILE_SOURCES) $(TILE_SDC) $(TILE_SDC_SHARED) $(SYNTH_SCRIPT) tools/tools.mk)
 
 $(TILE)/synth/synth.v: $(TILE_STAMP)/synth.sha
 	@echo "Synthesizing hmg_tile"
@@ -71,13 +90,13 @@ synth-tile: $(TILE)/synth/synth.v
 
 # Floorplan, macros, scan swap and power grid
 $(TILE_STAMP)/floorplan.sha: FORCE | $(TILE)/synth/synth.v
-	$(call stamp,$(TILE)/synth/synth.v $(TILE_SDC) constraints/hmg_tile_common.sdc $(TILE_FLOW_FILES) tools/tools.mk)
+	$(call stamp,$(TILE)/synth/synth.v $(TILE_SDC) $(TILE_SDC_SHARED) $(TILE_FLOW_FILES) tools/tools.mk)
 
 $(TILE)/floorplan.odb: $(TILE_STAMP)/floorplan.sha
 	@mkdir -p $(TILE_RESULTS) $(TILE)/logs
 	cp $(TILE)/synth/synth.v $(TILE_RESULTS)/1_2_yosys.v
 	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
-	cp constraints/hmg_tile_common.sdc $(TILE_RESULTS)/
+	cp $(filter %.sdc,$(TILE_SDC_SHARED)) $(TILE_RESULTS)/
 	$(TILE_FLOW) do-1_synth do-floorplan > $(TILE_LOG)/floorplan.log 2>&1
 	$(call save_stage,2_floorplan,floorplan)
 
@@ -156,7 +175,7 @@ define tile_timing
 echo "Timing $(1) at the $(2) corner"; \
 LAYOUT_LEFS="$(TILE_LEFS)" LAYOUT_DEF=$(abspath $(TILE)/final.def) LAYOUT_SPEF=$(abspath $(TILE)/final.spef) \
   LAYOUT_LIBS="$(TILE_LIBS_$(2))" LAYOUT_CAP_SCALE=$(CAP_SCALE_$(2)) LAYOUT_OUT=$(abspath $(TILE)/timing) \
-  LAYOUT_SDC=$(abspath constraints/hmg_tile_$(1).sdc) LAYOUT_MODE=$(1) LAYOUT_CORNER=$(2) \
+  LAYOUT_SDC=$(abspath constraints/hmg_tile$(GRADE_TAG)_$(1).sdc) LAYOUT_MODE=$(1) LAYOUT_CORNER=$(2) \
   $(OPENROAD) -no_init -exit -threads 8 scripts/routed_timing.tcl > $(TILE)/timing/$(1)_$(2).txt 2>&1;
 endef
 
@@ -223,7 +242,7 @@ tile-routed-picture:
 tile-report: $(TILE)/place.odb
 	$(PYTHON) scripts/utilization.py $(TILE)/place.def $(TILE_LEFS) | tee $(TILE)/utilization.txt
 	for mode in short_range long_range; do \
-	  TILE_ODB=$(abspath $(TILE)/place.odb) TILE_SDC=$(abspath constraints/hmg_tile_$$mode.sdc) \
+	  TILE_ODB=$(abspath $(TILE)/place.odb) TILE_SDC=$(abspath constraints/hmg_tile$(GRADE_TAG)_$$mode.sdc) \
 	    $(PNR_BATCH) scripts/tile_timing.tcl > $(TILE)/timing_$$mode.txt; \
 	  grep -A2 "^worst slack max" $(TILE)/timing_$$mode.txt; \
 	done
@@ -245,6 +264,8 @@ clean-tile:
 # Top level
 -include flow/top/top.mk
 
+# The benches of a speed grade run release 1.2's patched sources
+SIM_SRC ?= $(if $(GRADE),$(BUILD)/src)
 -include tools/sim.mk
 -include tools/eq.mk
 
@@ -313,3 +334,8 @@ antenna-strict-selftest: $(ANTENNA_DECK)
 
 # Functional ECOs of releases 1.1 and 1.2
 include flow/eco/eco.mk
+
+# Sources and runs of a speed grade
+ifneq ($(GRADE),)
+include flow/grade.mk
+endif

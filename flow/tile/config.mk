@@ -78,3 +78,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # The ECO mends only the misses that extraction shows, so its hold margin is small to avoid delay cells on paths
 # that already meet hold.
 export ECO_HOLD_SLACK_MARGIN = 0.02
+
+# Settings of a speed grade, which the project make file names
+ifneq ($(HMG_GRADE),)
+include $(TILE_FLOW)../grades/$(HMG_GRADE).mk
+endif

@@ -6,7 +6,7 @@ export PLATFORM = ihp-sg13g2
 
 TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TOP_REPO := $(abspath $(TOP_FLOW_DIR)/../..)
-TOP_BUILD := $(TOP_REPO)/build/top
+TOP_BUILD := $(TOP_REPO)/$(or $(HMG_BUILD),build)/top
 export WORK_HOME = $(TOP_BUILD)
 
 # Tile views, as copied when the floorplan was made
@@ -29,7 +29,7 @@ export ADDITIONAL_GDS = $(TILE_ABSTRACT)/hmg_tile.gds $(SRAM_DIR)/gds/$(FB_SRAM)
 
 # Synthesis
 export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/hmg_top.v
-export SDC_FILE ?= $(TOP_REPO)/constraints/hmg_top_short_range.sdc
+export SDC_FILE ?= $(TOP_REPO)/constraints/hmg_top$(if $(HMG_GRADE),_$(HMG_GRADE))_short_range.sdc
 
 # Outline
 export TOP_CHANNEL = 40
@@ -110,3 +110,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Settings of a speed grade, which the project make file names
+ifneq ($(HMG_GRADE),)
+include $(TOP_FLOW_DIR)/../grades/$(HMG_GRADE).mk
+endif

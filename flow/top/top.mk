@@ -2,10 +2,10 @@
 
 TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TOP_REPO := $(abspath $(TOP_DIR)/../..)
-TOP_BUILD := $(TOP_REPO)/build/top
+TOP_BUILD := $(TOP_REPO)/$(BUILD)/top
 TOP_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/hmg_top/base
 TOP_NETLIST := $(TOP_BUILD)/synth/hmg_top.v
-TOP_SDC ?= $(TOP_REPO)/constraints/hmg_top_short_range.sdc
+TOP_SDC ?= $(TOP_REPO)/constraints/hmg_top$(GRADE_TAG)_short_range.sdc
 
 # Layout files that the judging targets read, which the ECO points at its own
 TOP_FINAL_DEF ?= $(TOP_BUILD)/hmg_top_6_final.def
@@ -14,16 +14,21 @@ TOP_FINAL_V ?= $(TOP_RESULTS)/6_final.v
 TOP_SPEF ?= $(TOP_BUILD)/hmg_top.spef
 TOP_FLAT ?= $(TOP_BUILD)/flat
 TOP_CLOCK_TABLE ?= runs/clock_trees.rst
-TOP_LONG_SDC ?= $(TOP_REPO)/constraints/hmg_top_long_range.sdc
+TOP_LONG_SDC ?= $(TOP_REPO)/constraints/hmg_top$(GRADE_TAG)_long_range.sdc
 
 # Top RTL without the tile, which the top reads as a hardened cell
 TOP_TILE_MODULES := hmg_tile hmg_ingress hmg_hist_unit hmg_cluster_extract hmg_tile_merge hmg_tile_ctrl hmg_sram_2p256x16
 TOP_RTL := $(TOP_REPO)/rtl/hmg_pkg.sv \
   $(filter-out $(TOP_REPO)/rtl/hmg_pkg.sv $(patsubst %,$(TOP_REPO)/rtl/%.sv,$(TOP_TILE_MODULES)),$(wildcard $(TOP_REPO)/rtl/*.sv))
 
+# A speed grade lays out release 1.2's function, from the sources that its patches give
+ifneq ($(GRADE),)
+TOP_RTL := $(patsubst $(TOP_REPO)/rtl/%,$(TOP_REPO)/$(BUILD)/src/rtl/%,$(TOP_RTL))
+endif
+
 TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-TILE_VIEWS := $(TOP_REPO)/build/tile/abstract
+TILE_VIEWS := $(TOP_REPO)/$(TILE)/abstract
 TOP_ABSTRACT := $(TOP_BUILD)/tile_views
 TOP_SYNTH_LIBS := $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(TOP_ABSTRACT)/hmg_tile_slow.lib \
@@ -88,7 +93,7 @@ cts-top: place-top | top-tool-hooks
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	$(TOP_FLOW) do-4_1_cts do-4_cts
-	TOP_SHIFT_ODB=$(TOP_RESULTS)/4_cts.odb TOP_SHIFT_SDC=$(TOP_REPO)/constraints/hmg_top_scan_shift.sdc \
+	TOP_SHIFT_ODB=$(TOP_RESULTS)/4_cts.odb TOP_SHIFT_SDC=$(TOP_REPO)/constraints/hmg_top$(GRADE_TAG)_scan_shift.sdc \
 	  TOP_SLOW_LIBS="$(TOP_SYNTH_LIBS)" TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_PLATFORM_DIR=$(TOP_PLATFORM) \
 	  $(PNR_EXE) -threads 4 -no_init -exit $(TOP_DIR)/shift_hold.tcl > $(TOP_BUILD)/logs/shift_hold.log 2>&1
 	@grep "^Shift hold" $(TOP_BUILD)/logs/shift_hold.log
@@ -136,7 +141,7 @@ channels-top:
 # Hold the placed top and tile to the floorplan and scan targets
 check-floorplan:
 	python3 $(TOP_REPO)/scripts/check_floorplan.py --top-def $(TOP_PLACED_DEF) \
-	  --tile-def $(TOP_REPO)/build/tile/global_place.def $(foreach lef,$(TOP_SYNTH_LEFS),--lef $(lef)) \
+	  --tile-def $(TOP_REPO)/$(TILE)/global_place.def $(foreach lef,$(TOP_SYNTH_LEFS),--lef $(lef)) \
 	  --lef $(TOP_SRAM)/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
 	  --top-config $(TOP_DIR)/config.mk --tile-config $(TOP_REPO)/flow/tile/config.mk
 
@@ -164,7 +169,7 @@ TOP_CAP_SCALE_fast := 0.88
 define flat_timing
 echo "Flat timing $(1) at the $(2) corner"; \
 FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CAP_SCALE=$(TOP_CAP_SCALE_$(2)) \
-  FLAT_SDC=$(TOP_REPO)/constraints/hmg_top_$(1).sdc FLAT_OUT=$(TOP_FLAT) \
+  FLAT_SDC=$(TOP_REPO)/constraints/hmg_top$(GRADE_TAG)_$(1).sdc FLAT_OUT=$(TOP_FLAT) \
   FLAT_TOP_NETLIST=$(TOP_FINAL_V) FLAT_TOP_SPEF=$(TOP_SPEF) \
   FLAT_TILE_NETLIST=$(abspath $(TILE_RESULTS))/6_final.v FLAT_TILE_SPEF=$(abspath $(TILE))/final.spef \
   $(PNR_EXE) -threads 4 -no_init -exit $(TOP_REPO)/scripts/flat_timing.tcl > $(TOP_FLAT)/$(1)_$(2).txt 2>&1;

@@ -17,7 +17,29 @@ module four_state_tb;
   logic rd_clk = 1'b0;
   logic scan_clk = 1'b0;
 
-  initial forever #3.75 hclk_a = ~hclk_a;
+  // Read the period before any process starts, so that it heads the log
+  function automatic realtime read_hclk_a_period();
+    realtime period = 7.5;
+
+    if ($value$plusargs("hclk_a_period_ns=%f", period))
+      ;
+    $display("hclk_a period %g ns", period);
+    return period;
+  endfunction
+
+  realtime hclk_a_period = read_hclk_a_period();
+
+  // Split the period into whole picoseconds to keep 6.667 ns exact (3.334 ns low, 3.333 ns high)
+  initial begin
+    realtime high_time;
+
+    high_time = real'($rtoi(hclk_a_period * 500.0)) / 1000.0;
+    forever begin
+      #(hclk_a_period - high_time) hclk_a = 1'b1;
+      #(high_time) hclk_a = 1'b0;
+    end
+  end
+
   initial forever #5.0 hclk_b = ~hclk_b;
   initial begin
     #1.3;

@@ -22,9 +22,12 @@ module mode_switch_tb;
   localparam int PINS = 6;
   localparam int KINDS = 4;
   localparam int SWITCH_LIMIT = 64;
-  localparam realtime PHASE_LIMIT = 3.75;
-  localparam realtime SHORT_PERIOD = 7.5;
   localparam realtime LONG_PERIOD = 10.0;
+
+  // Short-range period and the shortest phase allowed, both set from +hclk_a_period_ns at time 0.
+  // SHORT_PERIOD keeps its constant's name because the release patches in eco/ match a line that reads it.
+  realtime SHORT_PERIOD = 7.5;
+  realtime phase_limit = 3.75;
 
   // Clocks
   logic hclk_a = 1'b0;
@@ -34,10 +37,23 @@ module mode_switch_tb;
   realtime hclk_b_offset = 0.9;
   int clock_seed = 1;
 
-  initial forever #(SHORT_PERIOD / 2.0) hclk_a = ~hclk_a;
+  // Split the period into whole picoseconds to keep 6.667 ns exact (3.334 ns low, 3.333 ns high)
+  initial begin
+    realtime high_time;
+
+    if ($value$plusargs("hclk_a_period_ns=%f", SHORT_PERIOD))
+      ;
+    phase_limit = SHORT_PERIOD / 2.0;
+    high_time = real'($rtoi(SHORT_PERIOD * 500.0)) / 1000.0;
+    forever begin
+      #(SHORT_PERIOD - high_time) hclk_a = 1'b1;
+      #(high_time) hclk_a = 1'b0;
+    end
+  end
 
   // Start hclk_b at a phase drawn from the seed, off the 1.25 ns grid of hclk_a edges modulo 5 ns,
-  // so that no hclk_b edge meets an hclk_a edge and each seed gives a different phase relation
+  // so that no hclk_b edge meets an hclk_a edge and each seed gives a different phase relation.
+  // The grid holds only at 7.5 ns, and at other periods an hclk_b edge can meet an hclk_a edge.
   initial begin
     if ($value$plusargs("seed=%d", clock_seed))
       ;
@@ -151,8 +167,8 @@ module mode_switch_tb;
         switch_low[pin] = width;
     end
 
-    // Allow 0.5 ps for the rounding of real times
-    if (width < PHASE_LIMIT - 0.0005) begin
+    // Allow 1 ps, the time step, because a half period of 3.3335 ns is built from 3.333 and 3.334 ns phases
+    if (width < phase_limit - 0.001) begin
       short_phases++;
       fail($sformatf("short %s phase of %0.3f ns at %s (%s), from %0.3f ns to %0.3f ns",
                      was_high ? "high" : "low", width, pin_names[pin], kind_names[kind], start, stop));
@@ -528,7 +544,7 @@ module mode_switch_tb;
   function automatic void print_summary();
     string line;
     $display("");
-    $display("Shortest phases in ns (high/low), limit %0.2f ns", PHASE_LIMIT);
+    $display("Shortest phases in ns (high/low), limit %g ns", phase_limit);
     line = padded("pin", 20);
     foreach (kind_names[kind])
       line = {line, " | ", padded(kind_names[kind], 15)};
@@ -561,7 +577,7 @@ module mode_switch_tb;
     foreach (offsets[lane])
       offsets[lane] = '0;
     #0;
-    $display("mode switch bench, seed %0d, hclk_a %0.1f ns, hclk_b %0.1f ns from %0.2f ns, busy time %0d, receiver gap %0d",
+    $display("mode switch bench, seed %0d, hclk_a %g ns, hclk_b %0.1f ns from %0.2f ns, busy time %0d, receiver gap %0d",
              seed, SHORT_PERIOD, LONG_PERIOD, hclk_b_offset, MIN_GAP, GAP);
 
     // Start both resets high so that the asynchronous clears see a falling edge

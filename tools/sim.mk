@@ -5,6 +5,11 @@ SIM_THREADS := 4
 SIM_SEED ?= 1
 SIM_TIMEOUT ?= 1200
 
+# Period of hclk_a in ns, passed to the benches only when it is not 7.5, so that release 1.2's command lines
+# stay as they were
+HCLK_A_PERIOD ?= 7.5
+HCLK_A_ARG = $(if $(filter-out 7.5,$(HCLK_A_PERIOD)),+hclk_a_period_ns=$(HCLK_A_PERIOD))
+
 # Root of rtl/, tb/ and tests/ (the checkout when empty), and the run folders
 SIM_SRC ?=
 SIM_ROOT := $(if $(SIM_SRC),$(patsubst %/,%,$(SIM_SRC))/)
@@ -133,7 +138,7 @@ powerup-scan-$(1): $(top_inputs_$(1)) | sim-tool
 	$$(call simulate,powerup-scan-$(1),$$(top_sources_$(1)) $(SIM_ROOT)tests/scan_shift_tb.sv,scan_shift_tb,$(GATE)/powerup_scan_$(1).log,+define+SCAN_TOP $$(top_lengths_$(1)))
 
 four-state-$(1): $(top_inputs_$(1)) | sim-tool
-	$$(call simulate,four-state-$(1),$$(top_sources_$(1)) $(SIM_ROOT)tests/four_state_tb.sv,four_state_tb,$(GATE)/four_state_$(1).log,)
+	$$(call simulate,four-state-$(1),$$(top_sources_$(1)) $(SIM_ROOT)tests/four_state_tb.sv,four_state_tb,$(GATE)/four_state_$(1).log,$$(HCLK_A_ARG))
 endef
 
 $(foreach level,rtl mixed gate,$(eval $(call top_benches,$(level))))
@@ -156,7 +161,7 @@ define simulate_mode_switch
 	@echo "$(1): simulating mode_switch_tb, log in $(3)"
 	@set +e; \
 	timeout $(SIM_TIMEOUT) $(POPPY) sim $(SIM_MODELS) $(2) --top mode_switch_tb --seed $(SIM_SEED) \
-	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify +seed=$(SIM_SEED) $(4) 2>&1 | tee $(3); \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify +seed=$(SIM_SEED) $(HCLK_A_ARG) $(4) 2>&1 | tee $(3); \
 	status=$${PIPESTATUS[0]}; \
 	if [ $$status -eq 124 ]; then echo "$(1): FAIL (time-out after $(SIM_TIMEOUT) s)"; exit 1; fi; \
 	if [ $$status -ne 0 ]; then echo "$(1): FAIL (simulator exit $$status, see $(3))"; exit 1; fi; \

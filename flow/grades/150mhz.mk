@@ -4,6 +4,6 @@
 HCLK_A_PERIOD = 6.667
 
 # Placement and tree repair
-# Repair setup to 0.1 ns beyond the period, because the routed extraction read paths of the tile's merge and
-# timestamp pins up to 0.05 ns slower than placement foretold.
+# Repair setup to 0.1 ns beyond the period, because with no margin the routed tile ended 4 ps short on its merge
+# and timestamp pins where the repairs had stopped at zero slack.
 export SETUP_SLACK_MARGIN = 0.1

@@ -1,0 +1,67 @@
+150 MHz grade: release 1.2 timed at 6.667 ns
+=============================================
+
+Before any layout of the grade, release 1.2's routed tile (tile run 9), its routed top (ECO top run 2) and the
+flat netlist of both were timed with the grade's constraints at the slow corner in short range, with every
+endpoint within 0.3 ns of failing sorted into the design's timing classes (``make GRADE=150mhz
+grade-paths-release`` after release 1.2's build, at commit db8c271 with scripts/failing_paths.tcl and
+scripts/path_classes.py added). The other modes and the fast corner were timed with the same files and
+scripts/routed_timing.tcl and scripts/flat_timing.tcl.
+
+Only the tile fails. Its four-way merge misses by up to 0.311 ns, and its timestamp pins by 0.038 ns against the
+tile's new budget (5.6 ns outside of 6.667 ns). The top's own paths keep over 0.3 ns at 6.667 ns, both alone with
+the tile views and flat, where the timestamp lanes arrive well inside the 2.6 ns that the top keeps for them.
+Hold at the fast corner does not depend on the period and is unchanged (tile +0.050 ns, flat +0.040 ns). Long
+range and scan shift keep their slack (+1.695 ns and +5.005 ns at the tile, +1.621 ns and +2.757 ns flat).
+
+======================= ============= =================== =================== ==================
+Class                   Level         Failing endpoints   Within 0.3 ns       Worst slack (ns)
+======================= ============= =================== =================== ==================
+Merge select loop       tile          21                  59                  -0.311
+Partition ports         tile          17                  36                  -0.038
+SRAM access             tile          0                   7                   +0.097
+Other                   tile          0                   3                   +0.131
+Forwarding compare      tile          0                   1                   +0.273
+Clock gates             tile          0                   1                   +0.292
+Scan                    tile          0                   0                   +5.005 (shift)
+Any                     top, views    0                   0                   +0.537
+Merge select loop       flat          84 (21 a tile)      236                 -0.311
+Partition ports         flat          0                   0                   over +0.3
+======================= ============= =================== =================== ==================
+
+The merge paths run from the remaining-count registers of a pixel's list through the four-way minimum to the
+head count registers and the list count output::
+
+    u_tmerge.g_pixel[3].remaining[16]$_DFFE_PP_/Q -> u_tmerge.head_count[62]$_DFFE_PP_/D   -0.311
+    u_tmerge.head_bin[..]$_DFFE_PP_/Q -> u_tmerge.lst_count[16]$_DFF_P_/D                   (2 endpoints)
+    ts_bin[9] -> u_ingress.ts_bin_q[9]$_DFF_P_/D                                              -0.038
+
+Diagnosis. Release 1.2's tile was synthesized, placed and repaired for 7.5 ns, where these paths had 0.37 ns to
+spare, so nothing pushed their logic or placement further. The merge select loop is 0.8 ns shorter at 6.667 ns
+and needs its cells resized and its logic restructured for the new period. The timestamp pins lose 0.41 ns of
+their inside budget (1.275 ns to 0.867 ns), so the input register must sit at the pins with a stronger buffer
+in front. Neither class needs an RTL change, and the top needs no change beyond being laid out again with the
+grade's tile.
+
+Fix and result
+--------------
+
+The grade was built from the same scripts with the grade's constraints (``make GRADE=150mhz``), so that
+synthesis and every repair in the flow work to 6.667 ns. Grade tile run 1 used release 1.2's settings unchanged.
+Run 2 added a setup margin of 0.1 ns to the placement and tree repairs (flow/grades/150mhz.mk), because run 1
+ended 4 ps short on the routed tile with the repairs stopping at zero slack. Grade top run 1 is the top laid out
+again on run 2's views.
+
+======================= ============== ============== ============== ================ =============
+Class, worst slack (ns) Release 1.2    Grade tile 1   Grade tile 2   Grade top 1 flat Class attacked
+======================= ============== ============== ============== ================ =============
+Merge select loop       -0.311         -0.004         over +0.3      over +0.3        synthesis
+Partition ports (tile)  -0.038         +0.010         +0.073         over +0.3        repair margin
+SRAM access             +0.097         over +0.055    over +0.3      over +0.3        none
+Tile, short range slow  -0.311         -0.004         +0.073         +0.553 (flat)
+Tile, hold fast         +0.050         +0.015         +0.037         +0.037 (flat)
+======================= ============== ============== ============== ================ =============
+
+The floorplan, macro and pin placement, power grid and clock tree scripts are those of release 1.2, and no
+report showed that any of them limits the grade. Tile run 2 is at 52.9% utilization. The grade's sign-off
+runs are recorded in runs/runs.rst.

@@ -400,6 +400,83 @@ sign-off's equivalence check cover that point. The reference model already
 refused a FRAME_START until 272 cycles after the first decoded word, and
 agrees with the patched RTL.
 
+Release 2.0 review
+==================
+
+The 150 MHz grade (specification, section 150 MHz grade) was reviewed by one
+reviewer who had no part in it and was given only the requirements and that
+section. The reviewer worked the budgets across the tile edge at both
+corners, hold at the fast corner, the core tree across the L at 6.667 ns and
+the range switch through the section, and reported the four faults below.
+The section was then fixed. Separately, working the range switch at 6.667 ns
+while the section was written showed that the quiet time after a switch back
+to short range grows from 17 to 18 hclk_a cycles (section 150 MHz grade,
+Range switch at 6.667 ns), and the mode-switch bench now keeps that time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 20 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - A timestamp lane to the farthest tile at the slow corner. The top
+       keeps 2.6 ns and the tile 0.867 ns, but the 5% early derate on the
+       capture clock (0.255 ns of a 5.1 ns tree) and a pin register 0.35 ns
+       early against the mean are in neither share, which leaves about
+       0.13 ns for the tile's wire and flop. The section also called the SRAM
+       read path the tightest class.
+     - high
+     - The section states that the shares leave out skew and derate, and
+       that the top's flat timing judges every path across the tile edge at
+       both corners. The SRAM path is called the tightest inside a tile.
+     - ``make GRADE=150mhz flat-timing-top``, every mode at both corners
+     - fixed in the documents; timestamp lanes +1.227 ns in flat timing
+       (grade top run 1)
+   * - G2
+     - A top register to a tile pin register with 3.333 ns on each side.
+       0.7 ns of skew and 10% of about 4 ns of unshared tree take about
+       1.1 ns from a path whose two sides meet their budgets exactly. At the
+       fast corner both minimums are 0, so hold rests on the same skew, and
+       hold buffers cost setup that the faster clock has taken away.
+     - high
+     - The section gives the flat margins of every class across the tile
+       edge, setup at the slow corner and hold at the fast one, and says
+       what a hold delay cell costs in setup.
+     - ``make GRADE=150mhz flat-timing-top``
+     - fixed in the documents; +3.503 / +2.721 ns setup and +0.212 /
+       +0.257 ns hold across the edge (grade top run 1)
+   * - G3
+     - With an ideal 50% hclk_a at 6.667 ns, the requirements' 3.75 ns
+       phase cannot be met, and the static low phase at a tile pin is
+       3.333 ns less the tree's distortion, under the section's own
+       3.333 ns. No static limit was given, and the simulation's half
+       periods (3.333 and 3.334 ns) were not.
+     - high
+     - The section states the grade's limit of half the period in place of
+       3.75 ns, gives the bench's half periods and its 1 ps allowance, and
+       says that the static figure is reported for every tile pin because a
+       static 3.333 ns limit would be missed by any nonzero distortion.
+     - ``make GRADE=150mhz mode-switch-rtl``, ``-mixed``, ``-gate`` and
+       ``make GRADE=150mhz clock-trees``
+     - fixed in the documents; the static low phase stays under 3.333 ns
+       by the distortion (3.308 to 3.310 ns at the slow corner, grade top
+       run 1)
+   * - G4
+     - The readout load was worked from the decoder's shortest accepted
+       frame (528 cycles) although a receiver keeps a 280-cycle gap, and the
+       list latency was given at K = 4 where the requirements plan K = 3.
+     - low
+     - The section gives both frame periods (528 cycles, 74% busy, and
+       536 cycles, 73%), and says that the latency is measured at the
+       design's K of 4, which bounds K = 3.
+     - The top testbench's workload, FIGURE list_cycles
+     - fixed in the documents
+
 Mutant survivors
 ================
 

@@ -1301,3 +1301,263 @@ place:
        [frozen] table whose start is release 1.1's final top with the
        register's old and new names as exceptions, and carries the ECO's own
        targets from the plan.
+
+150 MHz grade
+=============
+
+Release 2.0 is a faster speed grade of the same block. The short-range core
+clock hclk_a runs at 150 MHz (6.667 ns) at the slow corner (1.08 V, 125 C),
+and a short-range laser period becomes 100 cycles of 6.667 ns. The function,
+ports, pins, outlines and tier floorplan are those of release 1.2. The grade
+is reached by implementation alone, with no RTL, patch or testbench change.
+
+Release 1.2 stays signed off and can still be built from the same checkout.
+You build the grade in its own build folder (``build/150mhz``) with
+``make GRADE=150mhz`` and the usual target. Its constraints are
+``constraints/hmg_tile_150mhz_<mode>.sdc`` and
+``constraints/hmg_top_150mhz_<mode>.sdc``, which set the period and source
+``constraints/hmg_tile_grade.sdc`` and ``constraints/hmg_top_grade.sdc``,
+where every budget is computed from the mode's period. The figures below are
+what they give at 6.667 ns, and a figure not given here is that of release 1.2.
+
+Clock periods
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock
+     - Period
+     - Setup uncertainty (3%)
+   * - hclk_a
+     - 6.667 ns (7.5 ns)
+     - 0.200 ns (0.225 ns)
+   * - hclk_b, rd_clk
+     - 10 ns
+     - 0.30 ns
+
+scan_clk stays at 25 MHz (40 ns, 1.2 ns), and hold uncertainty stays at
+0.05 ns on every clock. The bounds on range_sel, rst_n and the crossings to
+and from rd_clk are one core period, 6.667 ns in short range.
+
+SRAM read path at 6.667 ns
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Read port
+     - Clock
+     - Left
+   * - 256x16 port A
+     - hclk_a
+     - 6.667 - 5.36 - 0.200 = 1.107 ns (1.92 ns at 7.5 ns)
+   * - 256x16 port A
+     - hclk_b
+     - 4.35 ns
+   * - 256x32 port B
+     - rd_clk
+     - 4.14 ns
+
+Port A's clock-to-output of 5.1 ns, derated by 1.05 to 5.36 ns, leaves 1.107 ns
+on hclk_a for the capture register's setup time, the wire from the macro pin
+and the local skew. This is the tightest register-to-register class inside a
+tile, and every DOUT capture register must stay at the macro pins with no
+logic in between. Only the timestamp pins' share inside the tile (below) is
+smaller.
+
+Top ports at 6.667 ns
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Ports, short_range
+     - Delay outside, max / min
+     - Left inside (period - max - setup uncertainty)
+   * - ts_valid, ts_bin
+     - 3.0 ns (45%) / 0.4 ns
+     - 3.467 ns to the tile's input register
+   * - fs_valid, fs_data
+     - 2.667 ns (40%) / 0.4 ns
+     - 3.8 ns
+
+Outside shift, scan_in keeps the frame stream's budget, 2.667 ns in short
+range. The long-range budgets (4.5 ns for the timestamps, 4.0 ns for the frame
+stream) and the rd_clk budgets (5.0 ns on rd_valid and rd_data, 4.5 ns on
+rd_ready) do not change.
+
+Tile ports at 6.667 ns
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Tile ports, min / max
+     - short_range
+     - long_range
+     - scan_shift
+   * - ts_valid, ts_bin
+     - 0.05 / 5.6 ns
+     - 0.05 / 7.1 ns
+     - 0.05 / 12.6 ns
+   * - From or to a top register
+     - 0.0 / 3.333 ns
+     - 0.0 / 5.0 ns
+     - 0.0 / 20.0 ns
+
+The timestamp maximum is the top's 3.0 ns plus the 2.6 ns that the top keeps.
+It leaves 6.667 - 5.6 - 0.200 = 0.867 ns inside the tile from its pin to the
+pin register, against 1.275 ns at 7.5 ns. A path between a top register and a
+tile pin register gets half the period on each side. scan_out keeps a token
+1.0 ns outside shift, because the chains end in lockup latches.
+
+These shares are allowances, and neither level's constraints count the tree's
+skew between a top register and a tile register, or the 5% derate on the
+clock paths that the two do not share. At 0.7 ns of skew and about 4 ns of
+unshared tree, the two together could take about 1.1 ns from a path whose
+sides both meet their own budgets exactly. The top's flat timing therefore
+judges every path across the tile edge, with every tile's netlist and
+parasitics, at the slow corner for setup and the fast corner for hold. The
+table gives the margins that it found on the grade (grade top run 1 on grade
+tile run 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Paths across the tile edge, short_range
+     - Setup, slow corner
+     - Hold, fast corner
+   * - Timestamp ports to the tile pin registers
+     - +1.227 ns
+     - +0.385 ns
+   * - Top registers to tile pin registers
+     - +3.503 ns
+     - +0.212 ns
+   * - Tile list registers to top registers
+     - +2.721 ns
+     - +0.257 ns
+
+The minimums and the 0.05 ns hold uncertainty do not change. The hold checks
+do not depend on the period, but a delay cell added for hold costs about twice
+its fast-corner delay in setup at the slow corner, where the faster clock has
+left less. The tree must still hold its skew across the L under 0.7 ns.
+
+Insertion and skew at 6.667 ns
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Tree
+     - Insertion / skew, max
+     - Skew in the period
+   * - Core, tiles and top
+     - 5.1 ns / 0.7 ns
+     - 10.5% (9.3% at 7.5 ns)
+
+These limits and the readout tree's 3.0 ns and 0.5 ns do not change, but the
+core skew takes a larger share of the period. A register-to-register path
+across the tile edge has 3.333 ns on each side, and the skew between its top
+register and its tile register is spent from that budget. The insertion limit
+does not shrink with the period, but insertion is not free. The 5% derate
+acts on every clock path that two registers do not share, and on the whole
+capture path of a port, whose delay counts from the mean arrival at its
+registers. Flat timing counts both.
+
+Shortest clock phase
+--------------------
+
+The grade's limit on the shortest phase at a tile clock pin is half its
+period, 3.333 ns, in place of release 1.2's 3.75 ns, which no 6.667 ns clock
+can meet. The glitch-free muxes must never give a phase under 3.333 ns. The
+mode-switch simulation checks this without delays under sustained events, from
+short to long range and back. Its hclk_a has phases of exactly 3.334 ns (low)
+and 3.333 ns (high), because the simulation steps in picoseconds, and it
+allows 1 ps below half the period.
+
+The clock report gives the grade's static duty-cycle distortion at each tile
+clock pin. With an ideal 50% hclk_a, the static low phase at a tile pin is half
+the period less that distortion, and any duty-cycle error of your own clock
+comes on top. Note that a static limit of exactly 3.333 ns would be missed by
+any tree with nonzero distortion, as release 1.2's 3.75 ns was. The static
+figure is therefore reported for every tile pin, mode and corner, and
+sign-off checks the minimum pulse width of every register and SRAM.
+
+Range switch at 6.667 ns
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Switch
+     - New clock on the tree, at the latest
+   * - hclk_a to hclk_b
+     - 3.5 x 6.667 + 4 x 10 = 63.3 ns (66 ns at 7.5 ns), 7th hclk_b edge
+   * - hclk_b to hclk_a
+     - 3.5 x 10 + 4 x 6.667 = 61.7 ns (65 ns at 7.5 ns), 10th hclk_a edge
+
+The old clock leaves the tree within 3.5 of its own cycles and the new one
+reaches it within 4 of its own cycles after that. Back to short range this is
+up to 9.25 cycles of hclk_a, so the new clock can first reach the tree on the
+10th hclk_a edge after the change (the 9th at 7.5 ns). Traffic must stay low
+for 8 cycles after that edge. A receiver that cannot observe the tree
+therefore keeps fs_valid and every ts_valid low from 8 cycles of the old clock
+before the change until 18 cycles of the new clock after it, one more than in
+release 1.2.
+
+The tree loses at most 7 edges across a switch, because at most 9 edges of
+the new clock come before it arrives and at least 2 edges of the old clock
+still reach the tree after the change, as its synchronizer needs them. This is
+within the 8 edges that the 280-cycle gap
+keeps above the busy time, and the 26-cycle window fits in the gap.
+
+Readout and list latency in time
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Quantity
+     - At 7.5 ns
+     - At 6.667 ns
+   * - Shortest frame period that the decoder accepts, 256 + 272 = 528 cycles
+     - 3.96 us
+     - 3.52 us
+   * - Readout busy with rd_ready high, at most 2.62 us (262 rd_clk cycles)
+       per frame, at that period
+     - 66%
+     - 74%
+   * - Shortest frame period of a receiver that keeps the 280-cycle gap,
+       536 cycles
+     - 4.02 us
+     - 3.57 us
+   * - Readout busy at that period
+     - 65%
+     - 73%
+   * - List complete, 560 cycles after frame end at K = 4 (K_CLUSTERS)
+     - 4.20 us
+     - 3.73 us
+
+A frame is dropped only when the receiver holds rd_ready low. The decoder's
+272-cycle busy time bounds the readout's load from above, and the 280-cycle gap
+is what a receiver must keep (Range switch). The block still takes at least 16
+events per cycle, and the list latency in cycles does not change. It is
+measured at the design's K of 4, which also bounds the planned K of 3.
+
+Floorplan limits
+----------------
+
+The floorplan limits of release 1.2 stand, and the faster clock must be met
+within them. The tile runs at 53% utilization, within 3 points, in the same
+1,238.88 x 907.20 um outline (1,124,000 um2). The top's outline is limited to
+7,700,000 um2, plain channels are at most 40 um wide, and static IR drop is
+limited to 1.5% per rail at each level.

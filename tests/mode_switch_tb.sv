@@ -17,7 +17,6 @@ module mode_switch_tb;
   localparam int DELAY = FRAME_DELAY;
   localparam int GAP = 280;
   localparam int QUIET_BEFORE = 8;
-  localparam int QUIET_AFTER = 17;
   localparam int SETTLE_CYCLES = 20;
   localparam int PINS = 6;
   localparam int KINDS = 4;
@@ -28,6 +27,10 @@ module mode_switch_tb;
   // SHORT_PERIOD keeps its constant's name because the release patches in eco/ match a line that reads it.
   realtime SHORT_PERIOD = 7.5;
   realtime phase_limit = 3.75;
+
+  // Quiet cycles of the new clock after a change: hclk_a reaches the tree at most 3.5 hclk_b cycles and 4 of its own
+  // after a switch back to short range, and traffic stays low for 8 cycles more (17 at 7.5 ns, 18 at 6.667 ns)
+  int quiet_after = 17;
 
   // Clocks
   logic hclk_a = 1'b0;
@@ -44,6 +47,7 @@ module mode_switch_tb;
     if ($value$plusargs("hclk_a_period_ns=%f", SHORT_PERIOD))
       ;
     phase_limit = SHORT_PERIOD / 2.0;
+    quiet_after = $rtoi($ceil((3.5 * LONG_PERIOD + 4.0 * SHORT_PERIOD) / SHORT_PERIOD - 0.001)) + 8;
     high_time = real'($rtoi(SHORT_PERIOD * 500.0)) / 1000.0;
     forever begin
       #(SHORT_PERIOD - high_time) hclk_a = 1'b1;
@@ -324,7 +328,7 @@ module mode_switch_tb;
     range_sel = to_long;
     receiver_long = to_long;
     switches++;
-    quiet_until = change_time + QUIET_AFTER * new_period;
+    quiet_until = change_time + quiet_after * new_period;
     fork
       close_window(switches, change_time + SETTLE_CYCLES * new_period);
       if (readout_pulse)
@@ -402,9 +406,9 @@ module mode_switch_tb;
       end
 
       // Configuration write in the first cycles allowed after the change
-      if (plan.cfg_after && gap_step == plan.change_at + QUIET_AFTER + 1)
+      if (plan.cfg_after && gap_step == plan.change_at + quiet_after + 1)
         put_word({WORD_CFG_ADDR, 4'h0, 8'(cfg_lane ^ 5)});
-      if (plan.cfg_after && gap_step == plan.change_at + QUIET_AFTER + 2) begin
+      if (plan.cfg_after && gap_step == plan.change_at + quiet_after + 2) begin
         put_word({WORD_CFG_DATA, 4'h0, -cfg_value});
         offsets[cfg_lane ^ 5] = -cfg_value;
       end
@@ -596,8 +600,8 @@ module mode_switch_tb;
     frame_with_switch(-1, 1'b0, 1'b0);
 
     // Move the change over the last 10 cycles that leave the quiet time after it, both ways
-    $display("[%0t] change moved over gap cycles %0d to %0d", $time, GAP - QUIET_AFTER - 10, GAP - QUIET_AFTER - 1);
-    for (int position = GAP - QUIET_AFTER - 10; position < GAP - QUIET_AFTER; position++) begin
+    $display("[%0t] change moved over gap cycles %0d to %0d", $time, GAP - quiet_after - 10, GAP - quiet_after - 1);
+    for (int position = GAP - quiet_after - 10; position < GAP - quiet_after; position++) begin
       frame_with_switch(position, 1'b0, 1'b0);
       frame_with_switch(position, 1'b0, 1'b0);
     end
@@ -610,13 +614,13 @@ module mode_switch_tb;
     // Configuration writes just before and just after the change
     $display("[%0t] configuration writes around the change", $time);
     for (int index = 0; index < 2; index++) begin
-      frame_with_switch(GAP - QUIET_AFTER - 1, 1'b1, 1'b0);
-      frame_with_switch(GAP - QUIET_AFTER - 1, 1'b1, 1'b0);
-      frame_with_switch(GAP - QUIET_AFTER - 3, 1'b0, 1'b1);
-      frame_with_switch(GAP - QUIET_AFTER - 3, 1'b0, 1'b1);
+      frame_with_switch(GAP - quiet_after - 1, 1'b1, 1'b0);
+      frame_with_switch(GAP - quiet_after - 1, 1'b1, 1'b0);
+      frame_with_switch(GAP - quiet_after - 3, 1'b0, 1'b1);
+      frame_with_switch(GAP - quiet_after - 3, 1'b0, 1'b1);
     end
-    frame_with_switch(GAP - QUIET_AFTER - 3, 1'b1, 1'b1);
-    frame_with_switch(GAP - QUIET_AFTER - 3, 1'b1, 1'b1);
+    frame_with_switch(GAP - quiet_after - 3, 1'b1, 1'b1);
+    frame_with_switch(GAP - quiet_after - 3, 1'b1, 1'b1);
 
     // Short readout reset while the switch has stopped the core tree, readout idle
     $display("[%0t] readout reset during the switch", $time);

@@ -277,7 +277,7 @@ ci:
 # Whole sign-off from a clean checkout: both levels built, signed off and judged by the project's own scripts
 .PHONY: signoff
 signoff:
-	@bash scripts/make_signoff.sh
+	@GRADE=$(GRADE) bash scripts/make_signoff.sh
 
 # Hand-off views of both levels
 include flow/handoff.mk

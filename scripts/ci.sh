@@ -89,28 +89,43 @@ eco_function() {
     signoff_step signoff/hmg_top_eco2.toml --only lock,design,bench --out build/ci/eco_function
 }
 
-# Testbench, coverage and mutants of release 1.0's top and tile, and the newest top's testbench, side by side
+# The 150 MHz grade's sources, and its lock, design and testbench checks. The grade's tile is tested in place by the
+# same top bench on the same sources, so its bench runs once, under the top's configuration.
+grade_function() {
+  make GRADE=150mhz grade-sources &&
+    signoff_step signoff/hmg_tile_150mhz.toml --only lock,design --out build/ci/grade_tile_function &&
+    signoff_step signoff/hmg_top_150mhz.toml --only lock,design,bench --out build/ci/grade_top_function
+}
+
+# Tile through global placement with its checks and its equivalence to the RTL, the early sign-off of the placed
+# tile and the synthesized top, the placed top against the floorplan and scan targets, and the 150 MHz grade's tile
+# through global placement with its early sign-off. These run one after another beside the function checks.
+flow_checks() {
+  step ci-flow make ci-flow
+  step eq-tile make eq-tile
+  step eq-tile-selftest make eq-tile-selftest
+  step tile-early signoff_step signoff/hmg_tile.toml --early build/tile/global_place.def --out build/ci/tile_early
+  step tile-abstract make abstract-tile
+  step synth-top make synth-top
+  step top-early signoff_step signoff/hmg_top.toml --early build/top/synth/hmg_top.v --out build/ci/top_early
+  step place-top make place-top
+  step check-floorplan make check-floorplan
+  step grade-ci-flow make GRADE=150mhz ci-flow
+  step grade-tile-early signoff_step signoff/hmg_tile_150mhz.toml --early build/150mhz/tile/global_place.def \
+    --out build/ci/grade_tile_early
+}
+
+# Testbench, coverage and mutants of release 1.0's top and tile, the newest top's testbench and the grade's checks,
+# side by side with the flow
 start_step top-function signoff_step signoff/hmg_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 start_step tile-function signoff_step signoff/hmg_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function
 start_step eco-function eco_function
+start_step grade-function grade_function
+flow_checks
 finish_step top-function
 finish_step tile-function
 finish_step eco-function
-
-# Tile through global placement with its checks, then its equivalence to the RTL
-step ci-flow make ci-flow
-step eq-tile make eq-tile
-step eq-tile-selftest make eq-tile-selftest
-
-# Constraints and taps of the placed tile and of the synthesized top
-step tile-early signoff_step signoff/hmg_tile.toml --early build/tile/global_place.def --out build/ci/tile_early
-step tile-abstract make abstract-tile
-step synth-top make synth-top
-step top-early signoff_step signoff/hmg_top.toml --early build/top/synth/hmg_top.v --out build/ci/top_early
-
-# Placed top and tile against the floorplan and scan targets
-step place-top make place-top
-step check-floorplan make check-floorplan
+finish_step grade-function
 
 echo
 printf '%s\n' "${summary[@]}"

@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
-# Whole sign-off of the tile and the newest release's top
+# Whole sign-off of the tile and the newest release's top, or of a speed grade's tile and top
 
 set -u
 cd "$(dirname "$0")/.."
 
-OUT=build/make_signoff
+# Speed grade, as make's GRADE names it; empty for release 1.2
+GRADE=${GRADE:-}
+OUT=build/make_signoff${GRADE:+_$GRADE}
 LOGS=$OUT/logs
 SUMMARY=$OUT/summary.txt
 SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
@@ -99,108 +101,195 @@ extra_rules_config() {
   grep -q '^extra_rules = true$' "$copy"
 }
 
-progress "make signoff at $commit, logs in $LOGS"
+# Check a level with the kit's extra DRC rules on, in a drc-only run of a copy of its configuration
+extra_drc() {
+  local level=$1 jobs=$2
+  local copy=$OUT/extra_rules_$level.toml
+  if extra_rules_config signoff/$level.toml "$copy"; then
+    run_drc extra-drc-$level "$copy" build/signoff/extra_rules_$level -j "$jobs"
+  else
+    verdict extra-drc-$level FAIL "(no extra_rules line to turn on in signoff/$level.toml)"
+  fi
+}
+
+progress "make signoff${GRADE:+ GRADE=$GRADE} at $commit, logs in $LOGS"
 : > "$OUT/verdicts.txt"
 
-# Build the tile with its views and timing, the release 1.0 top with its parasitics, then each release's ECO on
-# the one before
-run_target build-tile gds-tile abstract-tile timing-tile
-if passed_step build-tile; then
-  run_target build-top gds-top extract-top
-else
-  verdict build-top FAIL "(not run: the tile did not build)"
-fi
-if passed_step build-top; then
-  run_target build-eco1 ECO_RELEASE=1.1 eco-sources eco-top eco-extract
-else
-  verdict build-eco1 FAIL "(not run: the top did not build)"
-fi
-if passed_step build-eco1; then
-  run_target build-eco2 ECO_RELEASE=1.2 eco-sources eco-top eco-extract
-else
-  verdict build-eco2 FAIL "(not run: the release 1.1 top did not build)"
-fi
-built=no
-passed_step build-eco2 && built=yes
+# Build a speed grade's tile and top, sign both off and judge them with the project's own scripts
+grade_signoff() {
+  local tile=hmg_tile_$GRADE top=hmg_top_$GRADE
+  run_target build-tile GRADE=$GRADE gds-tile abstract-tile timing-tile
+  if passed_step build-tile; then
+    run_target build-top GRADE=$GRADE grade-sources gds-top extract-top
+  else
+    verdict build-top FAIL "(not run: the tile did not build)"
+  fi
+  if ! passed_step build-top; then
+    for name in signoff-$tile signoff-$top extra-drc-$tile extra-drc-$top scan-tile sweep-probe \
+      powerup-scan-rtl four-state-rtl mode-switch-rtl powerup-scan-mixed four-state-mixed mode-switch-mixed \
+      powerup-scan-gate four-state-gate mode-switch-gate antenna-strict-tile antenna-strict-top flat-timing \
+      clock-report clock-trees utilization-tile channels cut-tracks check-floorplan; do
+      verdict "$name" FAIL "(not run: the layouts did not build)"
+    done
+    return
+  fi
 
-if [ $built = yes ]; then
-  # Sign off the tile, then the tops, whose levels check reads the tile's run
+  # Sign off the tile, then the top, whose levels check reads the tile's run
   (
-    run_signoff signoff-hmg_tile signoff/hmg_tile.toml build/signoff/hmg_tile -j "$TILE_JOBS" $SIGNOFF_FLAGS
-    run_signoff signoff-$NEWEST signoff/$NEWEST.toml build/signoff/$NEWEST -j "$ECO_JOBS" $SIGNOFF_FLAGS &
-    if [ "$EARLIER_TOPS" = yes ]; then
-      run_signoff signoff-hmg_top signoff/hmg_top.toml build/signoff/hmg_top -j "$TOP_JOBS" $SIGNOFF_FLAGS &
-      run_signoff signoff-hmg_top_eco1 signoff/hmg_top_eco1.toml build/signoff/hmg_top_eco1 -j "$TOP_JOBS" \
-        $SIGNOFF_FLAGS &
-    fi
-    wait
+    run_signoff signoff-$tile signoff/$tile.toml build/signoff/$tile -j "$TILE_JOBS" $SIGNOFF_FLAGS
+    run_signoff signoff-$top signoff/$top.toml build/signoff/$top -j "$ECO_JOBS" $SIGNOFF_FLAGS
   ) &
-  levels=$!
+  local levels=$!
 
-  # Check the tile with the kit's extra DRC rules, which the configurations leave out, beside the sign-off runs. The
-  # earlier tops passed them at their own releases.
-  extra_drc() {
-    local level=$1 jobs=$2
-    local copy=$OUT/extra_rules_$level.toml
-    if extra_rules_config signoff/$level.toml "$copy"; then
-      run_drc extra-drc-$level "$copy" build/signoff/extra_rules_$level -j "$jobs"
-    else
-      verdict extra-drc-$level FAIL "(no extra_rules line to turn on in signoff/$level.toml)"
-    fi
-  }
-  extra_drc hmg_tile "$TILE_DRC_JOBS" &
-  extra=$!
+  # Check the tile with the kit's extra DRC rules beside the sign-off runs
+  extra_drc $tile "$TILE_DRC_JOBS" &
+  local extra=$!
 
-  # Simulate the tile's chains, the newest top's sweeps with the probe, and the newest top at three levels: power-up
-  # shift, four-state and range switch
+  # Simulate the tile's chains, the sweeps with the probe at the grade's period, and the top at three levels
   (
-    run_target scan-tile scan-tile
-    run_target eco-sweep-probe eco-sweep-probe
+    run_target scan-tile GRADE=$GRADE scan-tile
+    run_target sweep-probe GRADE=$GRADE TOP_BENCH_PROBE=yes TOP_BENCH_ARGS=+period_ns=$(grade_period) \
+      top-bench-early_start top-bench-reset_sweep
     for level in rtl mixed gate; do
-      run_target eco-powerup-scan-$level eco-powerup-scan-$level
-      run_target eco-four-state-$level eco-four-state-$level
-      run_target eco-mode-switch-$level eco-mode-switch-$level
+      run_target powerup-scan-$level GRADE=$GRADE powerup-scan-$level
+      run_target four-state-$level GRADE=$GRADE four-state-$level
+      run_target mode-switch-$level GRADE=$GRADE mode-switch-$level
     done
   ) &
-  benches=$!
+  local benches=$!
 
-  # Run the stricter antenna deck on the tile and the newest top
+  # Run the stricter antenna deck on the tile and the top
   (
-    run_target antenna-strict-tile antenna-strict-tile
-    run_target antenna-strict-eco eco-antenna-strict
+    run_target antenna-strict-tile GRADE=$GRADE antenna-strict-tile
+    run_target antenna-strict-top GRADE=$GRADE antenna-strict-top
   ) &
-  antennas=$!
+  local antennas=$!
 
-  # Time the newest top's flat hierarchy and judge its clock trees and floorplan
-  run_target eco-flat-timing eco-flat-timing
-  run_target eco-clock-report eco-clock-report
-  run_target eco-clock-trees eco-clock-trees
-  run_target utilization-tile utilization-tile
-  run_target eco-channels eco-channels
-  run_target eco-cut-tracks eco-cut-tracks
-  run_target eco-check-floorplan eco-check-floorplan
+  # Time the flat hierarchy and judge the clock trees and floorplan
+  run_target flat-timing GRADE=$GRADE flat-timing-top
+  run_target clock-report GRADE=$GRADE clock-report-top
+  run_target clock-trees GRADE=$GRADE clock-trees
+  run_target utilization-tile GRADE=$GRADE utilization-tile
+  run_target channels GRADE=$GRADE channels-top
+  run_target cut-tracks GRADE=$GRADE cut-tracks
+  run_target check-floorplan GRADE=$GRADE check-floorplan
 
   wait $benches
   wait $antennas
   wait $extra
   wait $levels
 
-  # Check the newest top with the extra rules only after its sign-off run: the two together, each 7 to 10 GB at its
-  # peak (the rules' DRC and the netlist simulation's C++ build), with the other runs beside them, have exceeded a
-  # 47 GB machine's memory
-  extra_drc $NEWEST "$TOP_DRC_JOBS"
-else
-  for name in signoff-hmg_tile signoff-$NEWEST extra-drc-hmg_tile extra-drc-$NEWEST \
-    scan-tile eco-sweep-probe eco-powerup-scan-rtl eco-four-state-rtl eco-mode-switch-rtl eco-powerup-scan-mixed eco-four-state-mixed \
-    eco-mode-switch-mixed eco-powerup-scan-gate eco-four-state-gate eco-mode-switch-gate antenna-strict-tile \
-    antenna-strict-eco eco-flat-timing eco-clock-report eco-clock-trees utilization-tile eco-channels eco-cut-tracks \
-    eco-check-floorplan; do
-    verdict "$name" FAIL "(not run: the layouts did not build)"
-  done
-  if [ "$EARLIER_TOPS" = yes ]; then
-    verdict signoff-hmg_top FAIL "(not run: the layouts did not build)"
-    verdict signoff-hmg_top_eco1 FAIL "(not run: the layouts did not build)"
+  # Check the top with the extra rules only after its sign-off run, for the machine's memory
+  extra_drc $top "$TOP_DRC_JOBS"
+}
+
+# Period of hclk_a in the grade's settings
+grade_period() {
+  sed -n 's/^HCLK_A_PERIOD = //p' flow/grades/$GRADE.mk
+}
+
+if [ -n "$GRADE" ]; then
+  if [ ! -f flow/grades/$GRADE.mk ]; then
+    verdict grade FAIL "(no settings file flow/grades/$GRADE.mk)"
+  else
+    grade_signoff
   fi
+fi
+
+# Release 1.2 without a grade
+if [ -z "$GRADE" ]; then
+  # Build the tile with its views and timing, the release 1.0 top with its parasitics, then each release's ECO on
+  # the one before
+  run_target build-tile gds-tile abstract-tile timing-tile
+  if passed_step build-tile; then
+    run_target build-top gds-top extract-top
+  else
+    verdict build-top FAIL "(not run: the tile did not build)"
+  fi
+  if passed_step build-top; then
+    run_target build-eco1 ECO_RELEASE=1.1 eco-sources eco-top eco-extract
+  else
+    verdict build-eco1 FAIL "(not run: the top did not build)"
+  fi
+  if passed_step build-eco1; then
+    run_target build-eco2 ECO_RELEASE=1.2 eco-sources eco-top eco-extract
+  else
+    verdict build-eco2 FAIL "(not run: the release 1.1 top did not build)"
+  fi
+  built=no
+  passed_step build-eco2 && built=yes
+
+  if [ $built = yes ]; then
+    # Sign off the tile, then the tops, whose levels check reads the tile's run
+    (
+      run_signoff signoff-hmg_tile signoff/hmg_tile.toml build/signoff/hmg_tile -j "$TILE_JOBS" $SIGNOFF_FLAGS
+      run_signoff signoff-$NEWEST signoff/$NEWEST.toml build/signoff/$NEWEST -j "$ECO_JOBS" $SIGNOFF_FLAGS &
+      if [ "$EARLIER_TOPS" = yes ]; then
+        run_signoff signoff-hmg_top signoff/hmg_top.toml build/signoff/hmg_top -j "$TOP_JOBS" $SIGNOFF_FLAGS &
+        run_signoff signoff-hmg_top_eco1 signoff/hmg_top_eco1.toml build/signoff/hmg_top_eco1 -j "$TOP_JOBS" \
+          $SIGNOFF_FLAGS &
+      fi
+      wait
+    ) &
+    levels=$!
+
+    # Check the tile with the kit's extra DRC rules, which the configurations leave out, beside the sign-off runs. The
+    # earlier tops passed them at their own releases.
+    extra_drc hmg_tile "$TILE_DRC_JOBS" &
+    extra=$!
+
+    # Simulate the tile's chains, the newest top's sweeps with the probe, and the newest top at three levels: power-up
+    # shift, four-state and range switch
+    (
+      run_target scan-tile scan-tile
+      run_target eco-sweep-probe eco-sweep-probe
+      for level in rtl mixed gate; do
+        run_target eco-powerup-scan-$level eco-powerup-scan-$level
+        run_target eco-four-state-$level eco-four-state-$level
+        run_target eco-mode-switch-$level eco-mode-switch-$level
+      done
+    ) &
+    benches=$!
+
+    # Run the stricter antenna deck on the tile and the newest top
+    (
+      run_target antenna-strict-tile antenna-strict-tile
+      run_target antenna-strict-eco eco-antenna-strict
+    ) &
+    antennas=$!
+
+    # Time the newest top's flat hierarchy and judge its clock trees and floorplan
+    run_target eco-flat-timing eco-flat-timing
+    run_target eco-clock-report eco-clock-report
+    run_target eco-clock-trees eco-clock-trees
+    run_target utilization-tile utilization-tile
+    run_target eco-channels eco-channels
+    run_target eco-cut-tracks eco-cut-tracks
+    run_target eco-check-floorplan eco-check-floorplan
+
+    wait $benches
+    wait $antennas
+    wait $extra
+    wait $levels
+
+    # Check the newest top with the extra rules only after its sign-off run: the two together, each 7 to 10 GB at its
+    # peak (the rules' DRC and the netlist simulation's C++ build), with the other runs beside them, have exceeded a
+    # 47 GB machine's memory
+    extra_drc $NEWEST "$TOP_DRC_JOBS"
+  else
+    for name in signoff-hmg_tile signoff-$NEWEST extra-drc-hmg_tile extra-drc-$NEWEST \
+      scan-tile eco-sweep-probe eco-powerup-scan-rtl eco-four-state-rtl eco-mode-switch-rtl eco-powerup-scan-mixed eco-four-state-mixed \
+      eco-mode-switch-mixed eco-powerup-scan-gate eco-four-state-gate eco-mode-switch-gate antenna-strict-tile \
+      antenna-strict-eco eco-flat-timing eco-clock-report eco-clock-trees utilization-tile eco-channels eco-cut-tracks \
+      eco-check-floorplan; do
+      verdict "$name" FAIL "(not run: the layouts did not build)"
+    done
+    if [ "$EARLIER_TOPS" = yes ]; then
+      verdict signoff-hmg_top FAIL "(not run: the layouts did not build)"
+      verdict signoff-hmg_top_eco1 FAIL "(not run: the layouts did not build)"
+    fi
+  fi
+
 fi
 
 # Summarize
@@ -208,7 +297,7 @@ passed=$(awk '$2 == "PASS"' "$OUT/verdicts.txt" | wc -l)
 failed=$(awk '$2 != "PASS"' "$OUT/verdicts.txt" | wc -l)
 elapsed=$((SECONDS - START))
 {
-  echo "make signoff at $commit, $(date -u '+%Y-%m-%d %H:%M UTC'), $((elapsed / 60)) min"
+  echo "make signoff${GRADE:+ GRADE=$GRADE} at $commit, $(date -u '+%Y-%m-%d %H:%M UTC'), $((elapsed / 60)) min"
   sort -k1,1 "$OUT/verdicts.txt"
   if [ "$failed" -eq 0 ]; then
     echo "MAKE SIGNOFF PASS: $passed of $passed passed"

@@ -14,6 +14,11 @@ export FLOW_HOME PDK_ROOT
 # Speed grade: release 1.2's 133.33 MHz when empty, or one of GRADES, each with its settings file and build folder
 GRADE ?=
 GRADES := 150mhz
+
+# The hand-off of release 2.0 carries the 150 MHz grade
+ifeq ($(HANDOFF_RELEASE),2.0)
+GRADE := 150mhz
+endif
 ifeq ($(GRADE),)
 BUILD := build
 GRADE_TAG :=

@@ -10,23 +10,26 @@ HANDOFF_MODES := short_range long_range scan_shift
 HANDOFF_CORNERS := slow typ fast
 
 # Release whose top the hand-off carries: 1.2, the ECO on the routed top of 1.1, unless HANDOFF_RELEASE names
-# another. Every release shares tile run 9.
+# another. Releases 1.0 to 1.2 share tile run 9, and release 2.0 is the 150 MHz grade, built in its own folder.
 HANDOFF_RELEASE ?= 1.2
-HANDOFF_RELEASES := 1.0 1.1 1.2
+HANDOFF_RELEASES := 1.0 1.1 1.2 2.0
 HANDOFF_TOP_1.0 := $(BUILD)/top/results/ihp-sg13g2/hmg_top/base/6_final.odb $(BUILD)/top/hmg_top_6_final.def \
   $(BUILD)/top/hmg_top.gds $(BUILD)/top/hmg_top.spef
 HANDOFF_TOP_1.1 := $(BUILD)/eco1/final.odb $(BUILD)/eco1/hmg_top_eco1.def $(BUILD)/eco1/hmg_top_eco1.gds \
   $(BUILD)/eco1/hmg_top_eco1.spef
 HANDOFF_TOP_1.2 := $(BUILD)/eco2/final.odb $(BUILD)/eco2/hmg_top_eco2.def $(BUILD)/eco2/hmg_top_eco2.gds \
   $(BUILD)/eco2/hmg_top_eco2.spef
+HANDOFF_TOP_2.0 := $(HANDOFF_TOP_1.0)
 HANDOFF_TOP_BUILD_1.0 := make gds-top extract-top
 HANDOFF_TOP_BUILD_1.1 := make eco-top eco-extract ECO_RELEASE=1.1
 HANDOFF_TOP_BUILD_1.2 := make eco-top eco-extract, or make handoff HANDOFF_RELEASE=1.1 for the top of release 1.1
+HANDOFF_TOP_BUILD_2.0 := make GRADE=150mhz grade-sources gds-top extract-top
 
 # Records of each release: its range switch simulation or test record, its clock trees by mode and its ECO run
 HANDOFF_RESULTS_1.0 := mode_switch.rst clock_trees.rst
 HANDOFF_RESULTS_1.1 := eco1_tests.rst clock_trees_eco1.rst hmg_top_eco1.rst
 HANDOFF_RESULTS_1.2 := eco2_tests.rst clock_trees_eco2.rst hmg_top_eco2.rst
+HANDOFF_RESULTS_2.0 := grade_150mhz_tests.rst clock_trees_150mhz.rst grade_150mhz_diagnosis.rst
 HANDOFF_RESULTS := $(HANDOFF_RESULTS_$(HANDOFF_RELEASE))
 
 # Built layouts, which the hand-off reads and never rebuilds: database, DEF, GDS, nominal parasitics
@@ -37,7 +40,11 @@ HANDOFF_LAYOUT_hmg_top := $(HANDOFF_TOP_$(HANDOFF_RELEASE))
 HANDOFF_TILE_VIEWS := hmg_tile.lef $(foreach corner,$(HANDOFF_CORNERS),hmg_tile_$(corner).lib)
 HANDOFF_BUILT_hmg_tile := $(HANDOFF_LAYOUT_hmg_tile) $(addprefix $(TILE)/abstract/,$(HANDOFF_TILE_VIEWS))
 HANDOFF_BUILT_hmg_top := $(HANDOFF_LAYOUT_hmg_top) $(addprefix $(HANDOFF_TILE_VIEW_DIR)/,$(HANDOFF_TILE_VIEWS))
-HANDOFF_BUILD_hmg_tile := make gds-tile abstract-tile
+HANDOFF_BUILD_hmg_tile := make $(if $(GRADE),GRADE=$(GRADE) )gds-tile abstract-tile
+
+# Each mode's constraints, and the files that they source
+HANDOFF_SDC_SHARED_hmg_tile := constraints/hmg_tile_common.sdc $(if $(GRADE),constraints/hmg_tile_grade.sdc)
+HANDOFF_SDC_SHARED_hmg_top := $(if $(GRADE),constraints/hmg_top_grade.sdc,constraints/hmg_top_common.sdc)
 HANDOFF_BUILD_hmg_top := $(HANDOFF_TOP_BUILD_$(HANDOFF_RELEASE))
 
 # Views of the slow corner for the constraint sessions
@@ -118,14 +125,14 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_WORK)/$(1).sha
 # Write each mode's constraints alone, then time the source and the written file apart on the final netlist
 # at the slow corner, and keep the file only when both give the same slack and reports
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF_SLOW_LIBS_$(1)) \
-    constraints/$(1)_%.sdc constraints/$(1)_common.sdc scripts/load_netlist.tcl scripts/write_mode_sdc.tcl \
+    constraints/$(1)$(GRADE_TAG)_%.sdc $(HANDOFF_SDC_SHARED_$(1)) scripts/load_netlist.tcl scripts/write_mode_sdc.tcl \
     scripts/mode_timing.tcl scripts/check_mode_sdc.py
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/sdc
 	@echo "Writing $$(@F)"
-	$$(call handoff_netlist,$(1)) MODE_SDC=constraints/$(1)_$$*.sdc MODE_SDC_OUT=$(HANDOFF_WORK)/sdc/$(1)_$$*.sdc \
+	$$(call handoff_netlist,$(1)) MODE_SDC=constraints/$(1)$(GRADE_TAG)_$$*.sdc MODE_SDC_OUT=$(HANDOFF_WORK)/sdc/$(1)_$$*.sdc \
 	  MODE_TITLE="$(1) constraints, $$(subst _, ,$$*)" \
 	  $(STA) -no_init -exit -threads 1 scripts/write_mode_sdc.tcl > $(HANDOFF_WORK)/sdc/$(1)_$$*_write.log 2>&1
-	$$(call handoff_netlist,$(1)) MODE_SDC=constraints/$(1)_$$*.sdc \
+	$$(call handoff_netlist,$(1)) MODE_SDC=constraints/$(1)$(GRADE_TAG)_$$*.sdc \
 	  $(STA) -no_init -exit -threads 1 scripts/mode_timing.tcl > $(HANDOFF_WORK)/sdc/$(1)_$$*_source.log 2>&1
 	$$(call handoff_netlist,$(1)) MODE_SDC=$(HANDOFF_WORK)/sdc/$(1)_$$*.sdc \
 	  $(STA) -no_init -exit -threads 1 scripts/mode_timing.tcl > $(HANDOFF_WORK)/sdc/$(1)_$$*_delivered.log 2>&1
@@ -185,12 +192,13 @@ $(HANDOFF_WORK)/view/%.sdc: constraints/%.sdc
 # Write a model, time the same arcs on the netlist, and keep the model only when every arc agrees: mode, corner
 define handoff_top_view
 $(HANDOFF_WORK)/view/hmg_top_$(1)_$(2).lib: $(HANDOFF_WORK)/hmg_top.sha $(HANDOFF)/hmg_top/hmg_top_$(2).spef \
-    $(HANDOFF)/hmg_tile/hmg_tile_$(2).lib $(HANDOFF_WORK)/view/hmg_top_common.sdc $(HANDOFF_WORK)/view/hmg_top_$(1).sdc \
+    $(HANDOFF)/hmg_tile/hmg_tile_$(2).lib $(HANDOFF_WORK)/view/$(notdir $(HANDOFF_SDC_SHARED_hmg_top)) \
+    $(HANDOFF_WORK)/view/hmg_top$(GRADE_TAG)_$(1).sdc \
     scripts/write_block_view.tcl
 	@mkdir -p $$(@D) $(HANDOFF_LOG)
 	VIEW_LIBS="$(HANDOFF_TOP_LIBS_$(2)) $(abspath $(HANDOFF)/hmg_tile/hmg_tile_$(2).lib)" \
 	  VIEW_ODB=$(abspath $(word 1,$(HANDOFF_LAYOUT_hmg_top))) VIEW_SPEF=$(abspath $(HANDOFF)/hmg_top/hmg_top_$(2).spef) \
-	  VIEW_SDC=$(abspath $(HANDOFF_WORK)/view/hmg_top_$(1).sdc) VIEW_LIB=$$(abspath $$@) \
+	  VIEW_SDC=$(abspath $(HANDOFF_WORK)/view/hmg_top$(GRADE_TAG)_$(1).sdc) VIEW_LIB=$$(abspath $$@) \
 	  $(PNR_BATCH) scripts/write_block_view.tcl > $(HANDOFF_LOG)/hmg_top_view_$(1)_$(2).log 2>&1
 
 $(HANDOFF)/hmg_top/hmg_top_$(1)_$(2).lib: $(HANDOFF_WORK)/view/hmg_top_$(1)_$(2).lib $(HANDOFF)/hmg_top/hmg_top.v \
@@ -198,7 +206,7 @@ $(HANDOFF)/hmg_top/hmg_top_$(1)_$(2).lib: $(HANDOFF_WORK)/view/hmg_top_$(1)_$(2)
 	@echo "Checking the top's view of $(1) at the $(2) corner"
 	NETLIST_LIBS="$(HANDOFF_TOP_LIBS_$(2)) $(HANDOFF)/hmg_tile/hmg_tile_$(2).lib" NETLIST_TOP=hmg_top \
 	  NETLIST_VERILOG=$(HANDOFF)/hmg_top/hmg_top.v NETLIST_SPEF=$(HANDOFF)/hmg_top/hmg_top_$(2).spef \
-	  MODE_SDC=$(HANDOFF_WORK)/view/hmg_top_$(1).sdc \
+	  MODE_SDC=$(HANDOFF_WORK)/view/hmg_top$(GRADE_TAG)_$(1).sdc \
 	  $(STA) -no_init -exit -threads 1 scripts/view_timing.tcl > $(HANDOFF_WORK)/view/hmg_top_$(1)_$(2)_netlist.log 2>&1
 	$(PYTHON) scripts/check_block_view.py --cell hmg_top --view $$< --tolerance $(HANDOFF_VIEW_TOLERANCE) \
 	  --source $(HANDOFF_WORK)/view/hmg_top_$(1)_$(2)_netlist.log > $(HANDOFF_WORK)/view/hmg_top_$(1)_$(2)_check.txt || { \
@@ -263,6 +271,7 @@ define expect_reject
 endef
 
 HANDOFF_SELFTEST_SDC := $(HANDOFF)/hmg_tile/hmg_tile_short_range.sdc
+HANDOFF_TIGHT_PERIOD := $(shell $(PYTHON) -c 'print(round($(HCLK_A_PERIOD) - 0.1, 3))')
 
 handoff-selftest: handoff-inputs $(HANDOFF)/MANIFEST.txt
 	@mkdir -p $(HANDOFF_SELFTEST)
@@ -289,7 +298,7 @@ handoff-selftest: handoff-inputs $(HANDOFF)/MANIFEST.txt
 	  --delivered-log $(HANDOFF_SELFTEST)/unknown_port.log)
 
 	# Tighten the clock by 0.1 ns
-	sed 's/^create_clock -name clk -period 7.5 /create_clock -name clk -period 7.4 /' $(HANDOFF_SELFTEST_SDC) \
+	sed 's/^create_clock -name clk -period $(HCLK_A_PERIOD) /create_clock -name clk -period $(HANDOFF_TIGHT_PERIOD) /' $(HANDOFF_SELFTEST_SDC) \
 	  > $(HANDOFF_SELFTEST)/tight_clock.sdc
 	$(call handoff_netlist,hmg_tile) MODE_SDC=$(HANDOFF_SELFTEST)/tight_clock.sdc \
 	  $(STA) -no_init -exit -threads 1 scripts/mode_timing.tcl > $(HANDOFF_SELFTEST)/tight_clock.log 2>&1

@@ -43,6 +43,13 @@ set margin_x [expr {ceil($::env(TILE_CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(TILE_CORE_MARGIN) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+
+# Keep a given die instead, as a speed grade does to stay inside the tier floorplan
+if {[info exists ::env(TILE_DIE_SIZE)] && $::env(TILE_DIE_SIZE) ne ""} {
+  lassign $::env(TILE_DIE_SIZE) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin_x}]
+  set core_height [expr {$die_height - 2 * $margin_y}]
+}
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -17,29 +17,33 @@ source [file join [file dirname [info script]] bank_pins.tcl]
 
 # Buffer every port that meets logic directly: the flow's port buffering leaves out ports under case analysis,
 # such as scan_mode and the scan outputs that it gates, and the scan ports that stitching joined after it
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ni {INPUT OUTPUT} || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![string match "sg13g2_buf_*" [$master getName]]} {
-      set bare 1
+proc buffer_bare_ports {prefix} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ni {INPUT OUTPUT} || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![string match "sg13g2_buf_*" [$master getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set name [string map {[ _ ] {}} [$bterm getName]]
+      insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell sg13g2_buf_4 \
+        -buffer_name ${prefix}port_buffer_$name -net_name ${prefix}port_$name
+      set_dont_touch [get_cells ${prefix}port_buffer_$name]
+      puts "Post tree: buffered the [string tolower [$bterm getIoType]] port [$bterm getName]"
     }
   }
-  if {$bare} {
-    set name [string map {[ _ ] {}} [$bterm getName]]
-    insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell sg13g2_buf_4 \
-      -buffer_name port_buffer_$name -net_name port_$name
-    puts "Post tree: buffered the [string tolower [$bterm getIoType]] port [$bterm getName]"
-  }
 }
+buffer_bare_ports ""
 
 # Keep the port buffers through timing repair, which otherwise removes one where a shorter path helps setup
-set port_buffers [get_cells -quiet {port_buffer_* clk_port_buffer_*}]
+set port_buffers [get_cells -quiet {*port_buffer_*}]
 if {[llength $port_buffers] > 0} {
   set_dont_touch $port_buffers
 }
@@ -52,6 +56,9 @@ estimate_parasitics -placement
 
 # Repair setup and hold against the new budgets
 repair_timing_helper
+
+# Buffer again any port that repair rebuffered onto logic, which a reset port bounded by set_max_delay can be
+buffer_bare_ports repair_
 
 # Legalize the repair buffers
 detailed_placement

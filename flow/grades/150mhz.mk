@@ -12,3 +12,8 @@ export SETUP_SLACK_MARGIN = 0.1
 # Keep release 1.2's tile outline, which the top's floorplan and the tier are built around, although synthesis for
 # 6.667 ns gives a netlist that the utilization target alone would place in a die 0.03% larger.
 export TILE_DIE_SIZE = 1238.88 907.20
+
+# Clock tree
+# Buffer again every port that the repair after the tree rebuffers onto logic, since in grade top run 2 it moved
+# rd_rst_n's reset synchronizer flops onto the port.
+export TOP_REBUFFER_PORTS = 1

@@ -35,7 +35,9 @@ proc buffer_bare_ports {prefix} {
       set name [string map {[ _ ] {}} [$bterm getName]]
       insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell sg13g2_buf_4 \
         -buffer_name ${prefix}port_buffer_$name -net_name ${prefix}port_$name
-      set_dont_touch [get_cells ${prefix}port_buffer_$name]
+      if {$prefix ne ""} {
+        set_dont_touch [get_cells ${prefix}port_buffer_$name]
+      }
       puts "Post tree: buffered the [string tolower [$bterm getIoType]] port [$bterm getName]"
     }
   }
@@ -43,7 +45,7 @@ proc buffer_bare_ports {prefix} {
 buffer_bare_ports ""
 
 # Keep the port buffers through timing repair, which otherwise removes one where a shorter path helps setup
-set port_buffers [get_cells -quiet {*port_buffer_*}]
+set port_buffers [get_cells -quiet {port_buffer_* clk_port_buffer_*}]
 if {[llength $port_buffers] > 0} {
   set_dont_touch $port_buffers
 }
@@ -57,8 +59,11 @@ estimate_parasitics -placement
 # Repair setup and hold against the new budgets
 repair_timing_helper
 
-# Buffer again any port that repair rebuffered onto logic, which a reset port bounded by set_max_delay can be
-buffer_bare_ports repair_
+# Buffer again any port that repair rebuffered onto logic, where the grade's settings ask for it. Releases 1.0 to 1.2
+# leave this out, so that their top rebuilds as released.
+if {[info exists ::env(TOP_REBUFFER_PORTS)] && $::env(TOP_REBUFFER_PORTS)} {
+  buffer_bare_ports repair_
+}
 
 # Legalize the repair buffers
 detailed_placement

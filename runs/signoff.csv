@@ -13,6 +13,20 @@ hmg_tile,setup_slack_ns,0.369899
 hmg_tile,synth_cells,14772
 hmg_tile,timed_endpoints,23262
 hmg_tile,wire_length_um,963278
+hmg_tile_150mhz,bench_events_per_cycle,16
+hmg_tile_150mhz,bench_list_cycles,551
+hmg_tile_150mhz,cell_area_um2,341648
+hmg_tile_150mhz,core_area_um2,1.07798e+06
+hmg_tile_150mhz,die_area_um2,1.12391e+06
+hmg_tile_150mhz,excepted_endpoints,0
+hmg_tile_150mhz,exceptions,1
+hmg_tile_150mhz,hold_slack_ns,0.019223
+hmg_tile_150mhz,period_ns,6.667
+hmg_tile_150mhz,power_mw,25.6449
+hmg_tile_150mhz,setup_slack_ns,0.094075
+hmg_tile_150mhz,synth_cells,14776
+hmg_tile_150mhz,timed_endpoints,23262
+hmg_tile_150mhz,wire_length_um,987989
 hmg_top,bench_events_per_cycle,16
 hmg_top,bench_list_cycles,549
 hmg_top,cell_area_um2,344671

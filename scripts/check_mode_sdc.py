@@ -57,7 +57,9 @@ def session(lines, kind, failures):
         return None, [], []
     problem = re.compile(r"warning|error", re.I)
     while_reading = [line for line in lines[reading[0]:done[0]] if problem.search(line)]
-    after = lines[done[0]:]
+    # The timer warns of two clocks without a common period once a session, wherever a report first meets them,
+    # so the warning is left out of the comparison
+    after = [line for line in lines[done[0]:] if not line.startswith("Warning 1010:")]
     errors = [line for line in lines if line.startswith("Error") or "[ERROR" in line]
     if errors:
         failures.append(f"{kind} session has errors: {errors[0]}")

@@ -4,6 +4,18 @@ source [file join [file dirname [info script]] load_netlist.tcl]
 set source_sdc [file normalize $::env(MODE_SDC)]
 set constraint_dir [file dirname $source_sdc]
 
+# Find the caller's frame in a source file. A command in the body of dict for carries no file of its own, so it
+# takes the line of the nearest enclosing command that does.
+proc source_frame {} {
+  for {set level [expr {[info frame] - 2}]} {$level > 0} {incr level -1} {
+    set frame [info frame $level]
+    if {[dict exists $frame file]} {
+      return $frame
+    }
+  }
+  return {}
+}
+
 # Record every constraint command that a file in the constraint folder runs
 # The wrapper passes its arguments by linsert, not {*}, because the timer's own messages parse each caller's
 # command text as a list.
@@ -19,7 +31,7 @@ foreach command $constraint_commands {
   set origin [namespace origin $command]
   rename ::$command {}
   proc ::$command {args} [format {
-    set caller [info frame -1]
+    set caller [source_frame]
     if {[dict exists $caller file] && [file dirname [file normalize [dict get $caller file]]] eq $::constraint_dir} {
       lappend ::recorded [list [file normalize [dict get $caller file]] [dict get $caller line] %s $args]
     }
@@ -87,6 +99,21 @@ foreach record $::recorded {
       set paragraph($path,$number) $index
     }
     set last_comment($path) 0
+
+    # Note each if branch that an else follows at the same indent, so that its comments stay out of the else's
+    set branches($path) {}
+    set number 0
+    foreach text $lines($path) {
+      incr number
+      if {[regexp {^(\s*)\x7d else \x7b\s*$} $text -> indent]} {
+        for {set start [expr {$number - 1}]} {$start > 0} {incr start -1} {
+          if {[regexp "^${indent}if .*\\x7b\\s*\$" [lindex $lines($path) [expr {$start - 1}]]]} {
+            lappend branches($path) [list $start $number]
+            break
+          }
+        }
+      }
+    }
   }
   set active($path,$paragraph($path,$line)) 1
 }
@@ -115,7 +142,14 @@ foreach record $::recorded {
   }
   for {set number [expr {$last_comment($path) + 1}]} {$number < $line} {incr number} {
     set text [string trim [lindex $lines($path) [expr {$number - 1}]]]
-    if {[string match "#*" $text] && [info exists active($path,$paragraph($path,$number))]} {
+    set skipped 0
+    foreach branch $branches($path) {
+      lassign $branch start stop
+      if {$number > $start && $number < $stop && $line > $stop} {
+        set skipped 1
+      }
+    }
+    if {!$skipped && [string match "#*" $text] && [info exists active($path,$paragraph($path,$number))]} {
       puts $out $text
     }
   }

@@ -306,8 +306,9 @@ handoff-selftest: handoff-inputs $(HANDOFF)/MANIFEST.txt
 	  --sdc $(HANDOFF_SELFTEST)/tight_clock.sdc --source-log $(HANDOFF_WORK)/sdc/hmg_tile_short_range_source.log \
 	  --delivered-log $(HANDOFF_SELFTEST)/tight_clock.log)
 
-	# Drop the reason above the scan_en case analysis
-	sed '/^# Hold scan_en low/d' $(HANDOFF_SELFTEST_SDC) > $(HANDOFF_SELFTEST)/no_reason.sdc
+	# Drop the comments above the scan_en case analysis
+	awk '/^#/ { held = held $$0 "\n"; next } /^set_case_analysis 0 \[get_ports \{scan_en\}\]/ { held = "" } \
+	  { printf "%s", held; held = ""; print }' $(HANDOFF_SELFTEST_SDC) > $(HANDOFF_SELFTEST)/no_reason.sdc
 	$(call expect_reject,no_reason,without a comment above its group,$(PYTHON) scripts/check_mode_sdc.py \
 	  --sdc $(HANDOFF_SELFTEST)/no_reason.sdc --source-log $(HANDOFF_WORK)/sdc/hmg_tile_short_range_source.log \
 	  --delivered-log $(HANDOFF_WORK)/sdc/hmg_tile_short_range_delivered.log)

@@ -42,6 +42,21 @@ hmg_top,setup_slack_ns,1.46322
 hmg_top,synth_cells,13597
 hmg_top,timed_endpoints,26158
 hmg_top,wire_length_um,1.22481e+06
+hmg_top_150mhz,bench_events_per_cycle,16
+hmg_top_150mhz,bench_list_cycles,551
+hmg_top_150mhz,cell_area_um2,343664
+hmg_top_150mhz,core_area_um2,7.56916e+06
+hmg_top_150mhz,die_area_um2,7.69748e+06
+hmg_top_150mhz,excepted_endpoints,1098
+hmg_top_150mhz,exceptions,15
+hmg_top_150mhz,hold_slack_ns,0.067627
+hmg_top_150mhz,max_delays_ns,56.667
+hmg_top_150mhz,period_ns,6.667
+hmg_top_150mhz,power_mw,136.61
+hmg_top_150mhz,setup_slack_ns,0.971016
+hmg_top_150mhz,synth_cells,13645
+hmg_top_150mhz,timed_endpoints,26216
+hmg_top_150mhz,wire_length_um,1.2097e+06
 hmg_top_eco1,bench_events_per_cycle,16
 hmg_top_eco1,bench_list_cycles,549
 hmg_top_eco1,cell_area_um2,345841

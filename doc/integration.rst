@@ -580,6 +580,67 @@ routing, and run the stricter deck on the merged GDS. A ratio up to 220
 against the limit of 200 may stand on that deck, and anything above must be
 repaired.
 
+150 MHz grade
+=============
+
+Release 2.0 is a faster speed grade of the same block, with hclk_a at
+150 MHz (6.667 ns) at the slow corner. Its ports, pins, outline, notch,
+supplies and function are those of release 1.2, and its tiles and top were
+laid out again from the same scripts (Foxtrot-HMG specification, section
+150 MHz grade). The table lists what changes for you in short range. Long
+range, the readout and scan shift do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - hclk_a period, setup uncertainty
+     - 7.5 ns, 0.225 ns
+     - 6.667 ns, 0.200 ns
+   * - ts_valid, ts_bin input delay, max / min
+     - 3.4 / 0.4 ns
+     - 3.0 / 0.4 ns
+   * - fs_valid, fs_data input delay, max / min
+     - 3.0 / 0.4 ns
+     - 2.667 / 0.4 ns
+   * - range_sel and rst_n bound in short range
+     - 7.5 ns
+     - 6.667 ns
+   * - Quiet time after a range change, cycles of the new clock
+     - 17
+     - 18
+   * - Core insertion, short range, slow / fast (mean)
+     - 3.698 / 1.594 ns
+     - 3.839 / 1.631 ns
+   * - Core skew, short range, slow / fast
+     - 0.420 / 0.190 ns
+     - 0.223 / 0.078 ns
+   * - rd_clk insertion, slow / fast (mean)
+     - 1.498 / 0.623 ns
+     - 1.388 / 0.569 ns
+   * - Duty-cycle distortion at the tile clock pins, slow / fast
+     - 17 to 19 / 8 to 11 ps
+     - 20 to 27 / 13 to 17 ps
+   * - Power on the workload, typical corner, tile / block
+     - 23.0 / 122.5 mW
+     - 25.6 / 136.6 mW
+
+The quiet time grows by one cycle, because hclk_a can reach the tree on the
+10th edge after a switch back to short range. Keep fs_valid and every
+ts_valid low from 8 cycles of the old clock before the change until 18
+cycles of the new clock after it. The frame gap stays 280 cycles.
+
+With an ideal 50% hclk_a, the static low phase at a tile clock pin is 3.306
+to 3.313 ns at the slow corner, under half the period by the tree's
+distortion. The mode-switch simulation shows no phase under 3.333 ns. The
+insertion figures come from the flat timing of grade top run 3
+(clock_trees_150mhz.rst in the hand-off results), and the power figures
+from its sign-off at the typical corner, as estimates. Hand the grade over
+with ``make handoff HANDOFF_RELEASE=2.0`` after ``make signoff GRADE=150mhz``.
+
 Hand-off views
 ==============
 
@@ -593,8 +654,8 @@ machine it takes about 3.5 minutes from an empty folder, most of it in the
 timing sessions of the view check, and under a second when nothing has
 changed.
 
-The make variable HANDOFF_RELEASE selects the release. Every release uses the
-same tile, tile run 9.
+The make variable HANDOFF_RELEASE selects the release. Releases 1.0 to 1.2
+use the same tile, tile run 9, and release 2.0 uses the grade's own tile.
 
 .. list-table::
    :header-rows: 1
@@ -617,6 +678,11 @@ same tile, tile run 9.
      - Top run 13
      - build/top/results/ihp-sg13g2/hmg_top/base/6_final.odb,
        build/top/hmg_top_6_final.def, hmg_top.gds and hmg_top.spef
+   * - 2.0
+     - The 150 MHz grade, grade top run 2 on grade tile run 3
+     - build/150mhz/top/results/ihp-sg13g2/hmg_top/base/6_final.odb,
+       build/150mhz/top/hmg_top_6_final.def, hmg_top.gds and hmg_top.spef,
+       with the grade's tile from build/150mhz/tile
 
 For example, ``make handoff HANDOFF_RELEASE=1.0`` hands over release 1.0.
 If the release's top is not built, make handoff stops on the first missing
@@ -661,6 +727,9 @@ made from. A change of release rewrites every file that depends on the top.
        eco1_tests.rst (range switch, four-state and power-up shift at every
        level), clock_trees_eco1.rst (insertion and skew) and hmg_top_eco1.rst
        (the ECO run). Release 1.0: mode_switch.rst and clock_trees.rst.
+       Release 2.0: grade_150mhz_tests.rst (range switch, four-state and
+       power-up shift at every level at 6.667 ns), clock_trees_150mhz.rst and
+       grade_150mhz_diagnosis.rst (the grade's timing by class).
    * - MANIFEST.txt
      - The release and its layouts on lines that begin with ``#``, then the
        SHA-256, size in bytes and path of every other file.

@@ -31,7 +31,7 @@ Ports are listed in the order of the module header.
      - in
      - 1
      -
-     - Short-range clock, 133.33 MHz.
+     - Short-range clock, 133.33 MHz (150 MHz in release 2.0).
    * - hclk_b
      - in
      - 1
@@ -53,7 +53,8 @@ Ports are listed in the order of the module header.
      - async
      - 0 selects hclk_a (short range), 1 selects hclk_b (long range).
        Changes only in the frame gap, with the switch window of the
-       Foxtrot-HMG specification, section Range switch.
+       Foxtrot-HMG specification, section Range switch (in release 2.0,
+       section 150 MHz grade, Range switch at 6.667 ns).
    * - rst_n
      - in
      - 1

@@ -2,6 +2,144 @@
 Foxtrot-HMG release notes
 ==========================
 
+Release 2.0
+===========
+
+Release 2.0 is commit ``5aa7dcd``, a 150 MHz grade of release 1.2. Its design, flow and sign-off
+configurations are those of ``934f319``, and the later commits add the sign-off figures, the hand-off's
+constraint writer fixes and the records. The
+short-range core clock hclk_a runs at 6.667 ns at the slow corner (1.08 V,
+125 C), and hclk_b, rd_clk and scan_clk keep their periods. The function,
+ports, pins, outlines and tier floorplan are release 1.2's, and no RTL,
+patch or testbench changed. The grade was reached by layout alone, from the
+same scripts, with the period as a setting:
+
+* constraints by mode computed from the period (``constraints/hmg_tile_grade.sdc``,
+  ``constraints/hmg_top_grade.sdc``, and a three-line file per mode that sets
+  6.667 ns),
+* one settings file per grade (``flow/grades/150mhz.mk``): a 0.1 ns setup
+  margin in the tile's repairs, release 1.2's tile outline, and the top's
+  ports buffered again after the tree's timing repair,
+* a build folder of its own (``make GRADE=150mhz``, in ``build/150mhz``), so
+  that release 1.2's stages are untouched, and the top built from release
+  1.2's patched sources,
+* the sign-off configurations ``signoff/hmg_tile_150mhz.toml`` and
+  ``signoff/hmg_top_150mhz.toml``, which include the specification's limits
+  of the grade and run release 1.2's whole bench list at 6.667 ns,
+* the project's own benches with the period as a setting, and a quiet time
+  of 18 cycles after a range change at 6.667 ns,
+* the specification's section 150 MHz grade and its review (Foxtrot-HMG
+  design review, section Release 2.0 review).
+
+Before any layout, release 1.2's databases were timed at 6.667 ns by class
+(``runs/grade_150mhz_diagnosis.rst``). Only the tile failed, in its merge
+select loop (-0.311 ns) and at its timestamp pins against their new budget
+(-0.038 ns). Synthesis and repair for the new period closed both, and the
+top needed no change of its own. The floorplan, macro and pin placement,
+power grid and clock tree are release 1.2's.
+
+.. image:: images/hmg_top_150mhz_run3.png
+   :width: 100%
+
+Routed top of the grade, grade top run 3 (``make top-routed-picture
+GRADE=150mhz``).
+
+Figures
+-------
+
+================================== ================= ===================
+Figure                             Release 1.2       Release 2.0
+================================== ================= ===================
+hclk_a period                      7.5 ns            6.667 ns
+Tile setup, short range, slow      +0.370 ns         +0.094 ns
+Tile hold, fast                    +0.050 ns         +0.019 ns
+Top setup, short range, slow       +1.458 ns         +0.971 ns
+Top hold, every mode, fast         +0.037 ns         +0.068 ns
+Flat setup, short range, slow      +0.497 ns         +0.271 ns
+Flat hold, every mode, fast        +0.040 ns         +0.019 ns
+Core skew, short range, slow       0.423 ns          0.223 ns
+Tile utilization                   52.9%             53.0%
+Static IR drop, tile / top         0.024% / 0.57%    0.072% / 0.66%
+Power on the workload, typical     122.5 mW          136.6 mW
+Cells synthesized, tile / top      14,772 / 13,732   14,776 / 13,645
+================================== ================= ===================
+
+Sign-off
+--------
+
+The grade is signed off at ``934f319``. ``make signoff GRADE=150mhz`` on a
+fresh clone with ``SIGNOFF_FLAGS=--record``
+(``runs/make_signoff_150mhz_934f319.txt``) built the grade's tile and top,
+gave SIGNOFF PASS on hmg_tile_150mhz (29 checks passed) and on
+hmg_top_150mhz (30 checks passed, its levels check reading the tile's run),
+passed the kit's extra DRC rules on both layouts, the stricter antenna
+deck on both, and every script of the project's own, and ended with MAKE
+SIGNOFF PASS, 26 of 26 steps. ``signoff run --release`` then passed on both
+grade configurations on another fresh clone (``runs/release_2.0.txt``).
+``signoff/pending`` is empty.
+
+Three earlier sign-off runs of the grade failed
+(``runs/grade_150mhz_failed_signoffs.txt``): the tile's die area goal, 0.03%
+over, before the tile kept release 1.2's outline, a top run beside the
+tile's whose report did not yet exist, and a top whose rd_rst_n reached its
+synchronizer flops without a port buffer after the tree's repair.
+
+With this release the following are closed:
+
+* every target of the grade in the specification's limits, at both levels
+  and in every mode, by sign-off, and flat timing in every mode and corner
+  (+0.271 ns setup, +0.019 ns hold),
+* the range switch from short to long range and back at 6.667 ns under
+  sustained events at the RTL, mixed and netlist levels, with all 37 frames
+  matching the model and no phase under 3.333 ns in simulation,
+* the power-up scan shift through all ten chains, the tile's chains with
+  capture, the four-state reset runs and the sweep probe at 6.667 ns
+  (``runs/grade_150mhz_tests.rst``),
+* the clock trees by mode (``runs/clock_trees_150mhz.rst``), utilization,
+  channels, cut tracks and the floorplan check,
+* release 1.2, rebuilt at ``934f319`` byte for byte as at ``b96ee59``
+  (``runs/release_1.2_rebuild_934f319.txt``), so its sign-off stands. Its
+  ``make signoff`` was not run again for this release.
+
+Build and CI times
+------------------
+
+``make signoff GRADE=150mhz`` took 93 minutes on a fresh clone of
+``934f319`` (15 cores, 47 GB): 2.5 minutes of builds, the tile's sign-off
+(2,270 s) and then the top's (2,308 s), with the tile's extra-rules DRC
+(1,238 s at ``-j 2``), the antenna decks, the benches and the project's
+scripts beside them, and last the top's extra-rules DRC (877 s at
+``-j 4``). A CI run and the tile's release run shared the machine for part
+of that time.
+
+``make ci`` on a fresh clone of ``934f319`` with an empty HOME
+(``.ci/run``) took 603 s and passed all 16 steps, beside the first part of
+that ``make signoff`` (the machine's memory peaked at 29.7 GB). The function
+checks now run beside the flow steps: release 1.0's top and tile (412 s and
+343 s), release 1.2's (592 s) and the grade's lock, design and testbench
+(578 s), while the flow steps, the grade's tile through global placement
+and its early sign-off (36 s) among them, took 176 s in all.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RELEASE=2.0``, after ``make signoff GRADE=150mhz``,
+hands over the grade's tile and top with the records
+``grade_150mhz_tests.rst``, ``clock_trees_150mhz.rst`` and
+``grade_150mhz_diagnosis.rst``. In the working folder at ``ad6d0e9``, on
+layouts byte for byte those of the signed-off clone, it gathered 37 files
+of release 2.0 with their manifest, and its self-test rejected all eight
+damaged copies, as it does for release 1.2.
+
+Not run
+-------
+
+* A static shortest phase of 3.333 ns at the tile clock pins. With an ideal
+  50% hclk_a the tree's distortion leaves 3.306 to 3.313 ns at the slow
+  corner, and the simulation, which has no delays, shows 3.333 ns.
+* Dynamic IR drop and electromigration, and timing and IR drop inside the
+  tier, as for release 1.2.
+
 Release 1.2
 ===========
 

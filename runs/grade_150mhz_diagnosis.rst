@@ -4,8 +4,8 @@
 Before any layout of the grade, release 1.2's routed tile (tile run 9), its routed top (ECO top run 2) and the
 flat netlist of both were timed with the grade's constraints at the slow corner in short range, with every
 endpoint within 0.3 ns of failing sorted into the design's timing classes (``make GRADE=150mhz
-grade-paths-release`` after release 1.2's build, at commit db8c271 with scripts/failing_paths.tcl and
-scripts/path_classes.py added). The other modes and the fast corner were timed with the same files and
+grade-paths-release`` after release 1.2's build, at commit 7fab02b, which adds scripts/failing_paths.tcl and
+scripts/path_classes.py). The other modes and the fast corner were timed with the same files and
 scripts/routed_timing.tcl and scripts/flat_timing.tcl.
 
 Only the tile fails. Its four-way merge misses by up to 0.311 ns, and its timestamp pins by 0.038 ns against the
@@ -62,6 +62,23 @@ Tile, short range slow  -0.311         -0.004         +0.073         +0.553 (fla
 Tile, hold fast         +0.050         +0.015         +0.037         +0.037 (flat)
 ======================= ============== ============== ============== ================ =============
 
+Two more faults showed at sign-off, neither of them a timing class. Tile run 2's die came out 0.48 um wider than
+release 1.2's, because the outline is sized from the netlist, which synthesis for 6.667 ns made 0.3% larger in
+cell area. That broke the die area goal of the specification (1,124,300 um2 against 1,124,000 um2). Tile run 3
+keeps release 1.2's die (TILE_DIE_SIZE = 1238.88 x 907.20 um) and ends at +0.094 ns and 53.0% utilization. Top
+run 2's sign-off then found rd_rst_n reaching its reset synchronizer's flops with no port buffer: the tree's timing
+repair had rebuffered the port net after the port buffers were placed. Top run 3 buffers such ports again after
+that repair (TOP_REBUFFER_PORTS). The pins of the tile and the top, and the top's die, are those of release 1.2
+(all 92 tile pins and 226 top pins at the same place and layer in the final DEFs).
+
+========================= ============ ============ ============
+Figure                    Grade tile 2 Grade tile 3 Grade top 3
+========================= ============ ============ ============
+Setup, short range, slow  +0.073       +0.094       +0.271 (flat)
+Hold, fast                +0.037       +0.019       +0.019 (flat)
+Die area (um2)            1,124,300    1,123,912    7,697,475
+Sign-off                  FAIL (goal)  PASS         see runs.rst
+========================= ============ ============ ============
+
 The floorplan, macro and pin placement, power grid and clock tree scripts are those of release 1.2, and no
-report showed that any of them limits the grade. Tile run 2 is at 52.9% utilization. The grade's sign-off
-runs are recorded in runs/runs.rst.
+report showed that any of them limits the grade. The grade's sign-off runs are recorded in runs/runs.rst.

@@ -61,6 +61,36 @@ ECO run 1's database (hmg_top_eco2.rst). It swapped one register in place, added
 again (make_signoff_b96ee59.txt, release_1.2.txt). Both ECO rows give the same slack of 1.45847 ns, which ECO run
 1's record rounds up.
 
+150 MHz grade (release 2.0)
+---------------------------
+
+The grade's runs are built with ``make GRADE=150mhz`` in build/150mhz, with hclk_a at 6.667 ns. WNS is the
+tile's own routed timing or the top's flat timing with every tile's netlist and parasitics, short range at the
+slow corner, and hold is the worst of every mode at the fast corner, from the project's scripts unless the row
+says sign-off. Overflow is the global router's last count of tracks over.
+
+============= ========================================== ========= ========= ========= ======== ========== =======
+Run           Stage reached                              WNS (ns)  TNS (ns)  Hold (ns) Overflow Router DRC Util.
+============= ========================================== ========= ========= ========= ======== ========== =======
+Tile 1        final, extracted                           -0.004    -0.004    +0.015    not read 0          52.9%
+Tile 2        final, sign-off FAIL (die area +0.03%)     +0.073    0         +0.037    not read 0          52.9%
+Tile 3        make signoff and release PASS              +0.094    0         +0.019    3        0          53.0%
+Top 1 on 2    sign-off with the tile's run unfinished    +0.553    0         +0.037    not read 0          66%
+Top 2 on 3    sign-off FAIL (rd_rst_n without buffer)    +0.271    0         +0.019    not read 0          66%
+Top 3 on 3    make signoff and release PASS              +0.271    0         +0.019    91       0          66%
+============= ========================================== ========= ========= ========= ======== ========== =======
+
+Tile run 1 kept release 1.2's settings, and run 2 repaired setup to a 0.1 ns margin. Run 2's sign-off failed
+only the die area goal, because the outline, sized from the netlist, came out 0.48 um wider than release 1.2's.
+Run 3 keeps release 1.2's outline (TILE_DIE_SIZE). Top run 1 was signed off beside tile run 2's sign-off, whose
+report did not yet exist, so its drc, lvs, power, ir and levels checks could not read the tile's. Top run 2's
+sign-off failed one electrical item, rd_rst_n reaching its synchronizer flops without a port buffer after the
+tree's timing repair, and passed every other check. Top run 3 buffers such ports again after that repair
+(TOP_REBUFFER_PORTS). Util. is the tile's cells, taps and macros over its core, and the top's design area from
+the flow's final report (5,031,845 um2 in run 3). The sign-off's own figures of the runs 3 are +0.094 ns setup
+and +0.019 ns hold at the tile, and +0.971 ns setup and +0.068 ns hold at the top, which it times through the
+tile's views. The records are runs/grade_150mhz_diagnosis.rst and runs/grade_150mhz_failed_signoffs.txt.
+
 Records
 -------
 
@@ -154,3 +184,24 @@ Each record is a file under runs/, named in the last column.
    * - ECO top run 2 and tile run 9
      - The release runs of release 1.2
      - runs/release_1.2.txt
+   * - Tile run 9 and ECO top run 2 at 6.667 ns, grade runs 1 to 3
+     - The 150 MHz grade: release 1.2 timed at 6.667 ns by class, the fixes and the grade's runs
+     - runs/grade_150mhz_diagnosis.rst
+   * - Grade top run 3 and grade tile run 3
+     - The grade's range switch, scan shift, four-state and sweep runs at 6.667 ns
+     - runs/grade_150mhz_tests.rst
+   * - Grade top run 3
+     - Insertion and skew of every tree by mode, from make clock-trees GRADE=150mhz
+     - runs/clock_trees_150mhz.rst
+   * - Grade tile run 2, grade top runs 1 and 2
+     - The failed sign-off runs of the grade, check lines
+     - runs/grade_150mhz_failed_signoffs.txt
+   * - Grade top run 3 and grade tile run 3
+     - The whole make signoff GRADE=150mhz run
+     - runs/make_signoff_150mhz_934f319.txt
+   * - Grade top run 3 and grade tile run 3
+     - The release runs of release 2.0
+     - runs/release_2.0.txt
+   * - Tile run 9, top run 13 and ECO top runs 1 and 2
+     - Release 1.2 rebuilt at 934f319, byte for byte as at b96ee59
+     - runs/release_1.2_rebuild_934f319.txt

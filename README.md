@@ -6,6 +6,7 @@ frame gap reads and clears every histogram, keeps the four strongest five-bin cl
 one bin-ordered list of 20-bit sums and picks the four strongest peaks. Frames leave through a 32-bit valid/ready
 readout on their own clock. The block is built in IHP SG13G2 at 133.33 MHz (slow corner, 1.08 V, 125 C) as four
 hardened tile partitions (hmg_tile, 4 SRAMs each) and a top (hmg_top, 2 frame-buffer SRAMs) on an L-shaped die.
+A 150 MHz grade of the same block (release 2.0) is laid out again inside the same outlines.
 
 ![Routed top, run 13](doc/images/hmg_top_run13.png)
 
@@ -15,6 +16,10 @@ cells, routing and power. The ECO cells of releases 1.1 and 1.2 are not visible 
 
 ## Releases
 
+- **Release 2.0** is commit `5aa7dcd`, a 150 MHz grade of release 1.2: hclk_a at 6.667 ns at the slow corner, with
+  the same function, ports, pins and outlines, reached by layout alone. Its tile and top are built in their own
+  folder by `make GRADE=150mhz` and signed off on `signoff/hmg_tile_150mhz.toml` and `signoff/hmg_top_150mhz.toml`
+  (`runs/make_signoff_150mhz_934f319.txt`, `runs/release_2.0.txt`).
 - **Release 1.2** is commit `b96ee59`. It corrects the frame decoder's busy time after reset to 272 cycles, as a
   second functional ECO on release 1.1's routed top (one register swapped in place, two inverters), signed off on
   `signoff/hmg_top_eco2.toml`. Its `make signoff` and release runs passed on a fresh clone
@@ -28,7 +33,8 @@ cells, routing and power. The ECO cells of releases 1.1 and 1.2 are not visible 
 ## Targets and results
 
 The figures in this README come from `make signoff` at `b96ee59` (release 1.2, ECO top run 2 on ECO top run 1, tile
-run 9) unless the row names another run. The power and IR-drop figures are estimates at the typical corner.
+run 9), and the 150 MHz grade's from `make signoff GRADE=150mhz` at `934f319` (grade top run 3, grade tile run 3),
+unless the row names another run. The power and IR-drop figures are estimates at the typical corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -54,6 +60,18 @@ run 9) unless the row names another run. The power and IR-drop figures are estim
 | ECO nets routed again | at most 24 | 5 | ECO top run 2, sign-off goals |
 | Tile cells, planned 14,000 (limit of the specification 28,000) | estimate | 14,772 synthesized, 18,322 final | tile run 9 |
 | Top cells, planned 9,000 (limit of the specification 18,000) | estimate | 13,732 synthesized, 17,440 placed in top run 13, with 98 added and 8 removed by the two ECOs | ECO top run 2 |
+| **150 MHz grade (release 2.0)** | | | |
+| Tile setup, short / long range, slow corner, and hold, fast corner | 0 ns | +0.094 / +1.827 ns, +0.019 ns | grade tile run 3, sign-off |
+| Top setup, short / long range, slow corner, and hold, every mode, fast corner | 0 ns | +0.971 / +2.727 ns, +0.068 ns | grade top run 3, sign-off |
+| Flat timing, setup short range slow, hold every mode fast | 0 ns | +0.271 ns, +0.019 ns | grade top run 3, `make flat-timing-top` |
+| Timestamp and frame-stream input delay, short range | 3.0 / 2.667 ns | met, flat timestamp lanes +1.2 ns | grade top run 3 |
+| Core clock insertion and skew; rd_clk insertion and skew | 5.1 / 0.7 ns; 3.0 / 0.5 ns | 3.76 to 3.98 ns, 0.223 ns; 1.34 to 1.48 ns, 0.134 ns | grade top run 3, `make clock-trees` |
+| Shortest clock phase at any tile clock pin across range switches | at least 3.333 ns | 3.333 ns in simulation; static low phase 3.306 to 3.313 ns, under the limit by the tree's distortion | `make mode-switch-*`, clock report |
+| Tile utilization; channels | 53% +/- 3; at most 40 um | 53.0%; 39.84 um | grade tile run 3; grade top run 3 |
+| Static IR drop, tile / top | 1.5% each | 0.072% / 0.66% | grade runs 3, sign-off |
+| Events per cycle; list complete after frame end | 16; 560 cycles | 16.00; 551 | sign-off bench at 6.667 ns |
+| Power on the workload, typical corner | reported | 25.6 mW a tile, 136.6 mW the block | grade runs 3, sign-off |
+| Die area, tile / top | 1,124,000 / 7,700,000 um2 | 1,123,912 / 7,697,475 um2 | sign-off goals |
 
 ## What is closed and what is open
 
@@ -65,18 +83,30 @@ and pass on release 1.2 (`runs/eco2_tests.rst`, with the erratum of releases 1.0
 and 97.4% of branches at the top and 100% at the tile, and the testbench catches 28 of 30 mutants at each level and
 20 of 20 control mutants.
 
+The 150 MHz grade (release 2.0) is closed: SIGNOFF PASS on `signoff/hmg_tile_150mhz.toml` and
+`signoff/hmg_top_150mhz.toml` in `make signoff GRADE=150mhz` at `934f319`, with the extra DRC rules, the stricter
+antenna deck and every script of the project's own, and `--release` on both. Its static low clock phase at the tile
+pins (3.306 to 3.313 ns with an ideal source) stays under half the period by the tree's distortion, as release 1.2's
+did; the simulation shows 3.333 ns.
+
 Open: nothing is in `signoff/pending`. Dynamic IR drop and electromigration, the block's timing and IR drop inside
 the tier, a formal proof of the tile's two surviving mutants, and the first frame whose list starts exactly as a
 readout link reset ends were not run (release notes, integration notes).
 
 ## Building
 
+Every target below builds release 1.2 at 133.33 MHz. With `GRADE=150mhz` the same targets build and judge the 150 MHz
+grade in `build/150mhz` from the grade's constraints and settings (`flow/grades/150mhz.mk`), and leave release 1.2's
+folders alone.
+
 `make ci` runs the checks that every change must pass (the Python tests, the function sign-off with mutants, the flow
 through global placement, the equivalence proof, the early sign-off and the floorplan check) and ends with a line
-`N passed, N failed`. It checks two configurations: `signoff/hmg_top_eco2.toml` (lock, design and testbench), because
+`N passed, N failed`. It checks these configurations: `signoff/hmg_top_eco2.toml` (lock, design and testbench), because
 release 1.2's patches, model and bench list are where changes land now, and `signoff/hmg_tile.toml` and
 `signoff/hmg_top.toml` (lock, design, testbench, coverage and mutants, then the early sign-off), because release 1.0's
-RTL and constraints are the base that every release builds on. The layouts are checked by `make signoff`.
+RTL and constraints are the base that every release builds on. It also checks the 150 MHz grade's lock, design and
+testbench at 6.667 ns and takes the grade's tile through global placement with its early sign-off. The layouts are
+checked by `make signoff`.
 
 `make signoff` rebuilds the tile, the release 1.0 top and both ECOs to GDS from a clean checkout, runs the full sign-off
 on the tile and the release 1.2 top with the project's own scripts, and ends with `MAKE SIGNOFF PASS` or
@@ -84,8 +114,12 @@ on the tile and the release 1.2 top with the project's own scripts, and ends wit
 1.0 and 1.1 too, and with `SIGNOFF_FLAGS=--record` it records the figures in `runs/signoff.csv`. At `b96ee59` it
 took 125 minutes on 15 cores (release notes, section Build and CI times).
 
+`make signoff GRADE=150mhz` rebuilds the grade's tile and top from a clean checkout, signs both off with the
+project's own scripts and ends with the same verdict line (logs in `build/make_signoff_150mhz/logs/`). It took
+93 minutes at `934f319`.
+
 `make handoff`, run after `make signoff`, gathers the views that chip integration needs in `build/handoff/`. It hands
-over release 1.2 by default, and release 1.1 or 1.0 with `HANDOFF_RELEASE=1.1` or `1.0` (integration notes, section Hand-off views).
+over release 1.2 by default, release 1.1 or 1.0 with `HANDOFF_RELEASE=1.1` or `1.0`, and the 150 MHz grade with `HANDOFF_RELEASE=2.0` (integration notes, section Hand-off views).
 
 To build, you need the `signoff` command (only its SIGNOFF PASS counts as signed off), the synthesis, place-and-route,
 simulation and equivalence tools of `tools/README.rst`, and OpenROAD and its flow scripts with the IHP SG13G2 platform

@@ -118,7 +118,9 @@ that ``make signoff`` (the machine's memory peaked at 29.7 GB). The function
 checks now run beside the flow steps: release 1.0's top and tile (412 s and
 343 s), release 1.2's (592 s) and the grade's lock, design and testbench
 (578 s), while the flow steps, the grade's tile through global placement
-and its early sign-off (36 s) among them, took 176 s in all.
+and its early sign-off (36 s) among them, took 176 s in all. On a fresh clone
+of ``0253efd``, with nothing else running, it took 589 s and passed all 16
+steps, the grade's function check (578 s) the longest.
 
 Hand-off
 --------

@@ -13,10 +13,14 @@ from utilization import utilization  # noqa: E402
 
 SPARE = re.compile(r"spare_g(\d+)_(.+)")
 TIES = ("sg13g2_tiehi", "sg13g2_tielo")
+TIE_LOW = "sg13g2_tielo"
 PLACED = ("PLACED", "FIXED", "FIRM")
 
 # The kit marks its fill and decap cells CORE SPACER and its diode CORE ANTENNACELL, and has no welltap
 PHYSICAL = ("SPACER", "WELLTAP", "ANTENNACELL")
+
+# Repeaters and hold delay cells, which the spare stage never counts as an ECO's target
+REPEATER = re.compile(r"^sg13g2_(buf|dlygate)")
 
 
 class CellLibrary(Lef):
@@ -62,8 +66,9 @@ def centre(layout, name):
     return ((x0 + x1) / 2, (y0 + y1) / 2)
 
 
-def find_spares(layout):
-    """Return {group: {"mix": [names], "ties": [names]}} and the names that start like a spare but do not fit."""
+def find_spares(layout, clock_gate=None):
+    """Return {group: {"mix": [names], "ties": [names], "gates": [names]}} and the names that start like a spare
+    but do not fit."""
     groups = {}
     misnamed = []
     for name, component in layout.components.items():
@@ -72,8 +77,13 @@ def find_spares(layout):
             if name.startswith("spare_g"):
                 misnamed.append(name)
             continue
-        group = groups.setdefault(int(match.group(1)), {"mix": [], "ties": []})
-        group["ties" if component["master"] in TIES else "mix"].append(name)
+        group = groups.setdefault(int(match.group(1)), {"mix": [], "ties": [], "gates": []})
+        if component["master"] in TIES:
+            group["ties"].append(name)
+        elif component["master"] == clock_gate:
+            group["gates"].append(name)
+        else:
+            group["mix"].append(name)
     return groups, sorted(misnamed)
 
 
@@ -111,6 +121,59 @@ def clock_drivers(path, layout):
             if directions.get(pin) == "OUTPUT":
                 drivers.add(inst)
     return drivers
+
+
+def gate_pins(macro):
+    """Enable, test enable, clock input and output pin of a clock gate master, or None for a pin it lacks."""
+    directions = macro.get("directions", {})
+    outputs = [pin for pin, direction in directions.items() if direction == "OUTPUT"]
+    return {"enable": "GATE" if "GATE" in directions else None, "test": "SCE" if "SCE" in directions else None,
+            "clock": "CLK" if "CLK" in directions else None, "output": outputs[0] if len(outputs) == 1 else None}
+
+
+def terminal_nets(layout):
+    nets = {}
+    for net, terminals in layout.nets.items():
+        for terminal in terminals:
+            nets[terminal] = net
+    return nets
+
+
+def tie_low_nets(layout):
+    return {net for net, terminals in layout.nets.items()
+            if any(layout.components.get(inst, {}).get("master") == TIE_LOW for inst, _ in terminals)}
+
+
+def gated_clocks(layout, gate, members, pins, nets, tree_cells):
+    """Follow a gate's output through clock-tree cells to its sinks.
+
+    The clock tree can buffer a gate's output where its flops stand apart, and an ECO leaves those cells alone, so
+    the trace passes through them. Returns the members whose CLK pin it reaches, the terminals it reaches outside
+    its own group's CLK pins, and the tree cells on the way."""
+    clocked, foreign, passed = set(), [], set()
+    start = (gate, pins["output"])
+    pending = [(nets[start], start)] if start in nets else []
+    seen = {net for net, _ in pending}
+    while pending:
+        net, driver = pending.pop()
+        for inst, pin in layout.nets[net]:
+            if (inst, pin) == driver:
+                continue
+            if inst in members and pin == "CLK":
+                clocked.add(inst)
+                continue
+            directions = layout.lef.macros[layout.components[inst]["master"]].get("directions", {}) \
+                if inst in layout.components else {}
+            if inst in tree_cells and directions.get(pin) == "INPUT":
+                passed.add(inst)
+                for out_pin, direction in directions.items():
+                    out_net = nets.get((inst, out_pin))
+                    if direction == "OUTPUT" and out_net and out_net not in seen:
+                        seen.add(out_net)
+                        pending.append((out_net, (inst, out_pin)))
+                continue
+            foreign.append((inst, pin))
+    return clocked, foreign, passed
 
 
 def group_faults(layout, members, used, mix):
@@ -167,6 +230,9 @@ def main(argv=None):
     parser.add_argument("--min-groups", required=True, type=int)
     parser.add_argument("--max-reach", type=float, help="um; without it the reach is reported and not judged")
     parser.add_argument("--max-area-pct", type=float, help="percent of the standard-cell area")
+    parser.add_argument("--clock-gate", metavar="MASTER", help="master of the gate in front of each group's flops")
+    parser.add_argument("--logic-only", action="store_true",
+                        help="measure the reach from logic cells alone, without repeaters and delay cells")
     arguments = parser.parse_args(argv)
     prefix = f"spare-cells {arguments.label}:"
 
@@ -188,14 +254,24 @@ def main(argv=None):
     if unknown:
         print(f"{prefix} mix master {unknown[0]} is not a mix cell of the LEF")
         return 2
+    gate_master = arguments.clock_gate
+    if gate_master is not None:
+        if gate_master not in lef.macros or gate_master in TIES or gate_master in arguments.mix:
+            print(f"{prefix} clock gate master {gate_master} is not a cell of the LEF outside the mix and ties")
+            return 2
+        pins = gate_pins(lef.macros[gate_master])
+        if None in (pins["enable"], pins["clock"], pins["output"]):
+            print(f"{prefix} clock gate master {gate_master} lacks a GATE pin, a CLK pin or a single output")
+            return 2
     print(f"{prefix} {len(layout.components)} components, {len(layout.nets)} nets, "
           f"{layout.scale:g} DEF units per um")
     checks = []
 
     # Count spares by group and master
-    groups, misnamed = find_spares(layout)
+    groups, misnamed = find_spares(layout, gate_master)
     mix_names = [name for group in groups.values() for name in group["mix"]]
     tie_names = [name for group in groups.values() for name in group["ties"]]
+    gate_names = [name for group in groups.values() for name in group["gates"]]
     used = used_spares(layout, mix_names)
     masters = Counter(layout.components[name]["master"] for name in mix_names)
     used_masters = Counter(layout.components[name]["master"] for name in used)
@@ -203,9 +279,48 @@ def main(argv=None):
     print(f"{prefix} {len(groups)} groups, {len(mix_names)} mix cells, {len(tie_names)} ties, {len(used)} used")
     for master in sorted(masters):
         print(f"{prefix}   mix {master}: {masters[master]} cells, {used_masters[master]} used")
+
+    # Trace each gate's output to the flops of its group
+    clock_cells = clock_drivers(arguments.def_file, layout)
+    gate_used = set()
+    gate_faults = {}
+    if gate_master is not None:
+        nets = terminal_nets(layout)
+        low = tie_low_nets(layout)
+        tree_cells = clock_cells - set(mix_names + tie_names + gate_names)
+        tied_off = 0
+        buffered = 0
+        passed_cells = set()
+        for group, cells in groups.items():
+            members = set(cells["mix"] + cells["gates"])
+            faults = [] if cells["gates"] else ["no clock gate"]
+            clocked = set()
+            for gate in sorted(cells["gates"]):
+                enabled = nets.get((gate, pins["enable"])) not in low
+                test_low = pins["test"] is None or nets.get((gate, pins["test"])) in low
+                reached, foreign, passed = gated_clocks(layout, gate, members, pins, nets, tree_cells)
+                clocked |= reached
+                if enabled or foreign:
+                    gate_used.add(gate)
+                if not enabled and test_low:
+                    tied_off += 1
+                if not test_low:
+                    faults.append(f"gate {gate} has {pins['test']} off the tie-low")
+                if passed:
+                    buffered += 1
+                    passed_cells |= passed
+            for name in sorted(cells["mix"]):
+                if "CLK" in lef.macros[layout.components[name]["master"]].get("directions", {}) \
+                        and name not in clocked:
+                    faults.append(f"flop {name} is clocked outside its gate")
+            gate_faults[group] = faults
+        print(f"{prefix}   clock gate {gate_master}: {len(gate_names)} cells, {tied_off} tied off, "
+              f"{len(gate_used)} used")
+        if buffered:
+            print(f"{prefix}   {buffered} clock gates reach their flops through {len(passed_cells)} clock-tree cells")
     for master in sorted(ties):
         print(f"{prefix}   tie {master}: {ties[master]} cells")
-    spare_count = len(mix_names) + len(tie_names)
+    spare_count = len(mix_names) + len(tie_names) + len(gate_names)
     checks.append(("spare cells", spare_count > 0, f"{spare_count}", "at least 1"))
     example = f", such as {misnamed[0]}" if misnamed else ""
     checks.append(("spare names", not misnamed, f"{len(misnamed)} off the pattern spare_g<N>_<name>{example}", "none"))
@@ -213,7 +328,8 @@ def main(argv=None):
     # Judge every group against the mix
     whole = {}
     for group in sorted(groups):
-        faults = group_faults(layout, groups[group]["mix"], used, arguments.mix)
+        faults = group_faults(layout, groups[group]["mix"] + groups[group]["gates"], used | gate_used, arguments.mix)
+        faults += gate_faults.get(group, [])
         if faults:
             print(f"{prefix}   group {group} is not whole: {', '.join(faults)}")
         else:
@@ -222,7 +338,7 @@ def main(argv=None):
                    f"at least {arguments.min_groups}"))
 
     # Sum the areas
-    spare_names = set(mix_names + tie_names)
+    spare_names = set(mix_names + tie_names + gate_names)
     cell_area = spare_area = 0.0
     left_out = 0
     for name, component in layout.components.items():
@@ -257,15 +373,20 @@ def main(argv=None):
     # Measure the reach of the whole groups
     logic = {}
     unplaced = 0
-    clock_cells = clock_drivers(arguments.def_file, layout)
+    repeaters = 0
     for name, component in layout.components.items():
         if name in spare_names or name in clock_cells or not is_standard_cell(lef.macros[component["master"]]):
+            continue
+        if arguments.logic_only and REPEATER.match(component["master"]):
+            repeaters += 1
             continue
         if component["status"] in PLACED:
             logic[name] = centre(layout, name)
         else:
             unplaced += 1
     print(f"{prefix} {len(clock_cells)} clock-tree cells left out of the reach")
+    if arguments.logic_only:
+        print(f"{prefix} {repeaters} repeaters and delay cells left out of the reach")
     print(f"{prefix} reach of {len(logic)} placed logic cells to {len(whole)} whole groups"
           + (f", {unplaced} unplaced cells left out" if unplaced else ""))
     limit = f"at most {arguments.max_reach:.2f} um" if arguments.max_reach is not None else "no limit"

@@ -206,3 +206,156 @@ def test_reach_of_a_full_tile_is_fast():
     print(f"reach of 20000 cells to 100 groups in {seconds:.2f} s")
     assert len(found) == 20000
     assert seconds < 10
+
+
+def gated(layout=LAYOUT):
+    """Put each group's flop behind a clock gate whose enable and test enable sit on the group's tie-low net."""
+    gates, nets, clock = [], [], ["( PIN clk )"]
+    for group, (x, y) in enumerate([(36000, 22680), (132000, 22680), (36000, 68040), (132000, 68040)]):
+        gate = f"spare_g{group:02d}_slgcp_1_0"
+        flop = f"spare_g{group:02d}_e"
+        gates.append(f"    - {gate} sg13g2_slgcp_1 + PLACED ( {x} {y} ) N ;\n")
+        layout = layout.replace(f"( {flop} D ) ( {flop} CLK )", f"( {flop} D ) ( {gate} GATE ) ( {gate} SCE )")
+        nets.append(f"    - spare_g{group:02d}_gclk ( {gate} GCLK ) ( {flop} CLK ) + USE CLOCK ;\n")
+        clock.append(f"( {gate} CLK )")
+    nets.append(f"    - clk {' '.join(clock)} + USE CLOCK ;\n")
+    layout = layout.replace("END COMPONENTS", "".join(gates) + "END COMPONENTS")
+    layout = layout.replace("END PINS", "    - clk + NET clk + DIRECTION INPUT + USE CLOCK + PLACED ( 0 22680 ) E ;\n"
+                                        "END PINS")
+    return layout.replace("END NETS", "".join(nets) + "END NETS")
+
+
+GATED = gated()
+
+
+def run_gated(tmp_path, layout, *extra):
+    return run_check(write(tmp_path, layout, "gated.def"), "--clock-gate", "sg13g2_slgcp_1", *extra)
+
+
+def test_gated_groups_pass(tmp_path):
+    result = run_gated(tmp_path, GATED)
+    assert result.returncode == 0
+    assert "4 groups, 20 mix cells, 8 ties, 0 used" in result.stdout
+    assert "clock gate sg13g2_slgcp_1: 4 cells, 4 tied off, 0 used" in result.stdout
+    assert "is not whole" not in result.stdout
+    assert "whole groups PASS (4 of 4 against at least 4)" in result.stdout
+    assert "reach PASS (70.98 um from logic_19 to group 3 against at most 80.00 um)" in result.stdout
+    assert result.stdout.splitlines()[-1] == "spare-cells tile: PASS"
+
+
+def test_gated_groups_fail_without_the_option(tmp_path):
+    result = run_check(write(tmp_path, GATED))
+    assert result.returncode == 1
+    assert "group 0 is not whole: 1 used (spare_g00_slgcp_1_0)" in result.stdout
+    assert "whole groups FAIL (0 of 4 against at least 4)" in result.stdout
+
+
+def test_enabled_gate_is_used(tmp_path):
+    # Tie the enable high, as an ECO that takes the flop would
+    layout = GATED.replace("( spare_g01_slgcp_1_0 GATE ) ", "")
+    layout = layout.replace("( spare_g01_e RESET_B )", "( spare_g01_e RESET_B ) ( spare_g01_slgcp_1_0 GATE )")
+    result = run_gated(tmp_path, layout)
+    assert result.returncode == 1
+    assert "clock gate sg13g2_slgcp_1: 4 cells, 3 tied off, 1 used" in result.stdout
+    assert "group 1 is not whole: 1 used (spare_g01_slgcp_1_0)" in result.stdout
+    assert "whole groups FAIL (3 of 4 against at least 4)" in result.stdout
+
+
+def test_test_enable_off_tie_low_is_not_whole(tmp_path):
+    layout = GATED.replace("( spare_g01_slgcp_1_0 SCE ) ", "")
+    layout = layout.replace("( spare_g01_e RESET_B )", "( spare_g01_e RESET_B ) ( spare_g01_slgcp_1_0 SCE )")
+    result = run_gated(tmp_path, layout)
+    assert result.returncode == 1
+    assert "4 cells, 3 tied off, 0 used" in result.stdout
+    assert "group 1 is not whole: gate spare_g01_slgcp_1_0 has SCE off the tie-low" in result.stdout
+
+
+def test_group_without_gate_is_not_whole(tmp_path):
+    layout = re.sub(r"\( spare_g02_slgcp_1_0 \w+ \) ?", "", GATED)
+    layout = "\n".join(line for line in layout.splitlines() if "- spare_g02_slgcp_1_0 " not in line) + "\n"
+    result = run_gated(tmp_path, layout)
+    assert result.returncode == 1
+    assert "clock gate sg13g2_slgcp_1: 3 cells, 3 tied off, 0 used" in result.stdout
+    assert "group 2 is not whole: no clock gate, flop spare_g02_e is clocked outside its gate" in result.stdout
+    assert "whole groups FAIL (3 of 4 against at least 4)" in result.stdout
+
+
+def test_flop_on_plain_clock_is_not_whole(tmp_path):
+    layout = GATED.replace("( spare_g01_slgcp_1_0 GCLK ) ( spare_g01_e CLK )", "( spare_g01_slgcp_1_0 GCLK )")
+    layout = layout.replace("- clk ( PIN clk )", "- clk ( PIN clk ) ( spare_g01_e CLK )")
+    result = run_gated(tmp_path, layout)
+    assert result.returncode == 1
+    assert "4 cells, 4 tied off, 0 used" in result.stdout
+    assert "group 1 is not whole: flop spare_g01_e is clocked outside its gate" in result.stdout
+    assert "whole groups FAIL (3 of 4 against at least 4)" in result.stdout
+
+
+def test_gate_clocking_another_group_is_used(tmp_path):
+    layout = GATED.replace("( spare_g01_slgcp_1_0 GCLK ) ( spare_g01_e CLK )", "( spare_g01_slgcp_1_0 GCLK )")
+    layout = layout.replace("( spare_g00_slgcp_1_0 GCLK )", "( spare_g00_slgcp_1_0 GCLK ) ( spare_g01_e CLK )")
+    result = run_gated(tmp_path, layout)
+    assert result.returncode == 1
+    assert "group 0 is not whole: 1 used (spare_g00_slgcp_1_0)" in result.stdout
+    assert "group 1 is not whole: flop spare_g01_e is clocked outside its gate" in result.stdout
+    assert "whole groups FAIL (2 of 4 against at least 4)" in result.stdout
+
+
+def test_gated_flop_driving_logic_is_used(tmp_path):
+    layout = GATED.replace("( logic_5 Y ) ( logic_6 A )", "( logic_5 Y )")
+    layout = layout.replace("END NETS", "    - eco_1 ( spare_g01_e Q ) ( logic_6 A ) + USE SIGNAL ;\nEND NETS")
+    result = run_gated(tmp_path, layout)
+    assert result.returncode == 1
+    assert "20 mix cells, 8 ties, 1 used" in result.stdout
+    assert "mix sg13g2_dfrbp_1: 4 cells, 1 used" in result.stdout
+    assert "4 cells, 4 tied off, 0 used" in result.stdout
+    assert "group 1 is not whole: 1 used (spare_g01_e)" in result.stdout
+
+
+@pytest.mark.parametrize("sink, passes", [
+    ("( spare_g03_e CLK )", True),
+    ("( spare_g03_e CLK ) ( logic_17 A )", False),
+])
+def test_gate_output_through_clock_tree(tmp_path, sink, passes):
+    # Buffer the gate's output as the clock tree does where a group's flops stand apart
+    layout = GATED.replace("( spare_g03_e CLK ) + USE CLOCK", "( clkbuf_0 A ) + USE CLOCK")
+    buffer = "    - clkbuf_0 sg13g2_buf_1 + PLACED ( 140160 68040 ) N ;\n"
+    layout = layout.replace("END COMPONENTS", buffer + "END COMPONENTS")
+    layout = layout.replace("END NETS", f"    - clknet_0 ( clkbuf_0 X ) {sink} + USE CLOCK ;\nEND NETS")
+    result = run_gated(tmp_path, layout)
+    assert "1 clock gates reach their flops through 1 clock-tree cells" in result.stdout
+    if passes:
+        assert result.returncode == 0
+        assert "4 cells, 4 tied off, 0 used" in result.stdout
+    else:
+        assert result.returncode == 1
+        assert "group 3 is not whole: 1 used (spare_g03_slgcp_1_0)" in result.stdout
+
+
+@pytest.mark.parametrize("master, message", [
+    ("sg13g2_slgcp_9", "is not a cell of the LEF outside the mix and ties"),
+    ("sg13g2_dfrbp_1", "is not a cell of the LEF outside the mix and ties"),
+    ("sg13g2_buf_1", "lacks a GATE pin, a CLK pin or a single output"),
+])
+def test_bad_clock_gate_master_exits_2(tmp_path, master, message):
+    result = run_check(write(tmp_path, GATED), "--clock-gate", master)
+    assert result.returncode == 2
+    assert f"clock gate master {master} {message}" in result.stdout
+    assert " PASS" not in result.stdout
+
+
+@pytest.mark.parametrize("master", ["sg13g2_buf_1", "sg13g2_dlygate4sd3_1"])
+def test_logic_only_leaves_out_repeaters(tmp_path, master):
+    # Put a repeater in the far corner, out of reach of every group
+    repeater = f"    - repeater_0 {master} + PLACED ( 187680 86940 ) FS ;\n"
+    layout = GATED.replace("END COMPONENTS", repeater + "END COMPONENTS")
+    result = run_gated(tmp_path, layout, "--max-reach", "75")
+    assert result.returncode == 1
+    assert "reach of 21 placed logic cells to 4 whole groups" in result.stdout
+    assert re.search(r"reach FAIL \(7\d\.\d\d um from repeater_0 to group 3 against at most 75\.00 um\)", result.stdout)
+    assert "repeaters and delay cells" not in result.stdout
+
+    result = run_gated(tmp_path, layout, "--max-reach", "75", "--logic-only")
+    assert result.returncode == 0
+    assert "11 repeaters and delay cells left out of the reach" in result.stdout
+    assert "reach of 10 placed logic cells to 4 whole groups" in result.stdout
+    assert "reach PASS (70.98 um from logic_19 to group 3 against at most 75.00 um)" in result.stdout

@@ -108,6 +108,34 @@ MACRO sg13g2_dfrbp_1
   END Q_N
 END sg13g2_dfrbp_1
 
+MACRO sg13g2_dlygate4sd3_1
+  CLASS CORE ;
+  SIZE 4.32 BY 3.78 ;
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN X
+    DIRECTION OUTPUT ;
+  END X
+END sg13g2_dlygate4sd3_1
+
+MACRO sg13g2_slgcp_1
+  CLASS CORE ;
+  SIZE 8.16 BY 3.78 ;
+  PIN GATE
+    DIRECTION INPUT ;
+  END GATE
+  PIN SCE
+    DIRECTION INPUT ;
+  END SCE
+  PIN CLK
+    DIRECTION INPUT ;
+  END CLK
+  PIN GCLK
+    DIRECTION OUTPUT ;
+  END GCLK
+END sg13g2_slgcp_1
+
 MACRO sg13g2_tiehi
   CLASS CORE ;
   SIZE 1.92 BY 3.78 ;

@@ -316,12 +316,12 @@ Range switch
 ------------
 
 range_sel picks the core clock and is asynchronous. Change it only in a frame
-gap, and keep fs_valid and every ts_valid low from 8 cycles of the old clock
-before the change until 17 cycles of the new clock after it (the Foxtrot-HMG
-specification, section Range switch). Keep every frame gap at 280 cycles or
-more, with or without a switch. The block's busy time is 272 cycles, and the
-8 cycles between the two cover the core clock edges that a switch can take
-from the tree. The tree stops for at most about 45 ns during a switch.
+gap, and keep fs_valid and every ts_valid low at the last 8 edges of the old
+clock before the change and at the first 17 edges of the new clock after it
+(the Foxtrot-HMG specification, section Range switch). The next edge may carry
+a word. Keep every frame gap at 280 cycles or more, with or without a switch.
+The block's busy time is 272 cycles, and the 8 cycles between the two cover
+the core clock edges that a switch can take from the tree. The tree stops for at most about 45 ns during a switch.
 
 The mode-switch simulation goes from short range to long range and back 34
 times under 16 events per cycle, on the RTL and on the netlists. No phase
@@ -373,7 +373,9 @@ is caught.
        while it is low, and rd_clk keeps running. A frame in progress or not
        yet handed to the readout is lost, and the histograms, FIFOs, merge
        and all three counters clear. A frame being read stops once the
-       offered word has moved, and a waiting frame is not sent.
+       readout has seen the reset and the word then offered has moved. A
+       waiting frame can start before the readout sees the reset, and is then
+       cut in the same way.
    * - rd_rst_n
      - Resets the readout domain. The readout clock is stopped while it is
        low, and the core clock keeps running. rd_valid falls at once, and the
@@ -390,9 +392,11 @@ transfer while the logic behind it is in reset.
 The decoder refuses a FRAME_START for 272 core cycles after the first
 frame-stream word that it decodes out of reset, as it does after a FRAME_END.
 That word is decoded 10 core cycles after rst_n rises, so the first FRAME_START
-accepted after a reset is the one 282 cycles after the rising edge. The
-296-cycle wait leaves 14 cycles above that, and the clock edges that a range
-switch in the wait can take from the tree are covered by the 304 cycles.
+accepted after a reset is the one 282 cycles after the rising edge. These
+figures count whole cycles of the selected clock, as the Foxtrot-HMG
+interface, section Resets, gives. The 296-cycle wait leaves 14 cycles above
+that, and the clock edges that a range switch in the wait can take from the
+tree are covered by the 304 cycles.
 
 scan_mode changes only with the functional clocks stopped and both resets
 asserted. In scan_shift the reset synchronizers are bypassed, so each reset
@@ -401,8 +405,13 @@ acts at once from its port. To enter scan shift:
 #. Stop hclk_a, hclk_b and rd_clk.
 #. Assert rst_n and rd_rst_n.
 #. Set scan_mode to 1.
-#. Start scan_clk. The test muxes pass it after two of its edges.
-#. Release both resets, then shift with scan_en high.
+#. Start scan_clk. No edge reaches either tree while the resets are low.
+#. Release both resets, give at least three scan_clk edges with scan_en low,
+   then shift with scan_en high.
+
+Each assertion of rst_n or rd_rst_n in shift stops the tree that it resets,
+and the tree passes scan_clk again from the third edge after the release, or
+the fourth when a synchronizer flop resolves late.
 
 To leave it, stop scan_clk, assert both resets, clear scan_mode, start the
 functional clocks and release the resets. Tile t's chain c is scan chain
@@ -609,7 +618,7 @@ range, the readout and scan shift do not change.
    * - range_sel and rst_n bound in short range
      - 7.5 ns
      - 6.667 ns
-   * - Quiet time after a range change, cycles of the new clock
+   * - Quiet edges of the new clock after a range change
      - 17
      - 18
    * - Core insertion, short range, slow / fast (mean)
@@ -630,8 +639,9 @@ range, the readout and scan shift do not change.
 
 The quiet time grows by one cycle, because hclk_a can reach the tree on the
 10th edge after a switch back to short range. Keep fs_valid and every
-ts_valid low from 8 cycles of the old clock before the change until 18
-cycles of the new clock after it. The frame gap stays 280 cycles.
+ts_valid low at the last 8 edges of the old clock before the change and at
+the first 18 edges of the new clock after it. The next edge may carry a word.
+The frame gap stays 280 cycles.
 
 With an ideal 50% hclk_a, the static low phase at a tile clock pin is 3.306
 to 3.313 ns at the slow corner, under half the period by the tree's

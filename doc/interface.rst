@@ -453,6 +453,13 @@ FRAME_START is accepted from 272 cycles after it, so a receiver can count on
 that time, because a range switch can take 8 edges from the core clock.
 Events are dropped until the first frame.
 
+Cycles after the rise of rst_n are whole cycles of the selected clock, so a
+word N cycles after the rise is the one sampled at the (N + 1)th edge. In the
+RTL the word sampled at the 11th edge after the rise is the first one decoded,
+from release 1.2 on a FRAME_START sampled at the 283rd edge is the first
+accepted, and the wait of 296 cycles lets the first FRAME_START come at the
+297th edge.
+
 Releases 1.0 and 1.1 accept a FRAME_START already 271 cycles after that
 first word, and count no error for it. After a FRAME_END every release
 refuses it until 272 cycles have passed. A receiver that keeps the 296 or
@@ -460,7 +467,12 @@ refuses it until 272 cycles have passed. A receiver that keeps the 296 or
 
 After rd_rst_n rises, rd_valid stays low until a frame's bank is handed to
 the readout. The first frame sent is the first whose list starts after the
-link reset has ended.
+link reset has ended. After rd_rst_n alone, a list that starts more than 9
+rd_clk cycles plus 4 core cycles after rd_rst_n rises takes a bank. After
+rst_n, the same holds from the later of the rise of rst_n and the move of the
+offered word, with 4 rd_clk cycles plus 18 core cycles. Both bounds count one
+cycle for each synchronizer flop that can resolve late, and hold in both
+ranges, because the core period is never longer than the rd_clk period.
 
 .. list-table::
    :header-rows: 1
@@ -475,9 +487,11 @@ link reset has ended.
        handed to the readout
      - That frame is lost too, and is not counted.
    * - rst_n falls mid-readout
-     - Up to four more words can move in the next four rd_clk cycles. The
-       word offered after that moves when rd_ready takes it, then rd_valid
-       stays low. The rest of that frame and any waiting frame are not sent.
+     - Up to four more words can move in the next four rd_clk cycles. A
+       frame that was waiting can start in those four cycles, and it is then
+       cut in the same way. The word offered after that moves when rd_ready
+       takes it, then rd_valid stays low. The rest of each frame started and
+       any frame still waiting are not sent.
    * - rd_rst_n falls mid-readout
      - rd_valid falls at once. The frame being read and any waiting frame are
        lost and not counted.
@@ -535,9 +549,11 @@ Where requests meet
        counts word of the next frame whose FRAME_END is accepted after the
        drop.
    * - Counter increment and the counts snapshot at an accepted FRAME_END
-     - They never meet. An accepted FRAME_END adds no error or short frame,
-       and an overflow falls at the start of an earlier frame's list, more
-       than 200 cycles before the next FRAME_END can be accepted.
+     - A CFG_ADDR that the frame's FRAME_END drops is counted in that
+       frame's counts word. No other increment meets the snapshot: an
+       accepted FRAME_END adds no short frame, and an overflow falls at the
+       start of an earlier frame's list, more than 200 cycles before the next
+       FRAME_END can be accepted.
    * - Core write and readout read of one bank
      - Never at once. A bank is written only while the core owns it and read
        only while the readout owns it.

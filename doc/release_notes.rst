@@ -332,7 +332,8 @@ Erratum of releases 1.0 and 1.1
 Releases 1.0 and 1.1 accept a FRAME_START taken 271 core cycles after the
 first frame-stream word decoded out of reset, one cycle before the busy time
 ends. You meet this only if your receiver sends FRAME_START in exactly that
-cycle, 281 core cycles after rst_n rises. The frame is then taken like any
+cycle, 281 core cycles after rst_n rises (whole cycles, counted as the
+Foxtrot-HMG interface, section Resets, gives). The frame is then taken like any
 other, and no error is counted. In simulation of release 1.1 with events on
 every lane from the first cycle that the frame allows, the clearing sweep
 after the reset had ended in every histogram unit 22 cycles before the

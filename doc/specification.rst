@@ -427,8 +427,13 @@ then the peaks and the header, and hands the bank to the readout. Banks are
 handed over in frame order. If no bank is free when a list starts, the list is
 thrown away and the 8-bit overflow counter (saturating, cleared only by rst_n)
 adds one. The readout reads a bank it owns through port B and hands it back
-after the last word has moved. A bank's SRAM is therefore never written and
-read at once.
+once the frame's last word is in its four-word output queue, when at most five
+words of the frame are still to move. The core can give that bank to a list
+that starts more than 4 rd_clk cycles plus 7 core cycles after the hand-back.
+This bound counts one cycle for each of the three synchronizer flops on the
+way that can resolve late, and is 3 rd_clk cycles plus 5 core cycles without
+them. The readout has read the whole frame from the SRAM by the hand-back,
+so a bank's SRAM is never written and read at once.
 
 Ownership handshake
 -------------------
@@ -518,12 +523,13 @@ of each bank is not reset, like the other header registers, so a header that
 the readout sends while the core is in reset keeps its bit.
 
 range_sel changes only in the frame gap, and the receiver keeps fs_valid and
-every ts_valid low from 8 cycles of the old clock before a change and for 17
-cycles of the new clock after it (see Range switch). Events of a frame are
-taken up to E + 7 (see Frame window), so a change comes at E + 16 or later,
-and the next FRAME_START at least 17 cycles after it. The two-flop synchronizer has settled on the
-frame's range long before E and still shows it at E, so the bit is the range
-of every cycle of the frame window. A switch in the gap after E does not
+every ts_valid low at the last 8 edges of the old clock before a change and
+at the first 17 edges of the new clock after it (see Range switch). Events of
+a frame are taken up to E + 7 (see Frame window), so a change comes at E + 16
+or later, and the next FRAME_START no earlier than the 18th edge after it.
+The two-flop synchronizer has settled on the frame's range long before E and
+still shows it at E, so the bit is the range of every cycle of the frame
+window. A switch in the gap after E does not
 change the bit of a frame whose list is still being merged or is waiting in a
 bank.
 
@@ -567,7 +573,9 @@ on the same edge. The first frame-stream word after a reset is decoded at
 most 24 cycles of the selected clock after rst_n rises. This covers the
 restart of the clock muxes, the synchronizer and the reset pipeline. In the
 RTL that word is decoded 10 core cycles after the rising edge of rst_n, at
-every reset, as the top testbench measures.
+every reset, as the top testbench measures. These cycles are counted as the
+Foxtrot-HMG interface, section Resets, gives, so that word is the one sampled
+at the 11th edge of the selected clock after the rise.
 
 .. list-table::
    :header-rows: 1
@@ -581,9 +589,11 @@ every reset, as the top testbench measures.
        FIFOs, merge and all three counters clear.
      - Not affected until its list starts (see the two rows below).
    * - Readout in progress
-     - A word already offered is completed when rd_ready takes it, then
-       rd_valid stays low. The rest of that frame and any frame waiting in
-       the other bank are not sent.
+     - Words move normally until the readout sees the reset, and a frame
+       waiting in the other bank can start in that time. The word then
+       offered is completed when rd_ready takes it, then rd_valid stays low.
+       The rest of each frame started and any frame still waiting are not
+       sent.
      - rd_valid falls at once. The frame being read and any frame waiting
        are lost and not counted.
    * - Core writing a bank
@@ -701,14 +711,15 @@ its own cycles after that (two synchronizer flops, one cycle for a flop that
 resolves late, and the latch). That is at most 9 cycles of the new clock in
 either direction (66 ns from hclk_a to hclk_b, 65 ns back), and the tree
 stops for at most about 45 ns. A receiver that cannot observe the tree must
-therefore keep the traffic low until 17 cycles of the new clock after the
-change.
+therefore keep fs_valid and every ts_valid low at the last 8 edges of the old
+clock before the change and at the first 17 edges of the new clock after it
+(18 at 6.667 ns). The next edge may carry a word.
 
 The busy time counts the edges that reach the tree, and the gap includes the
 switch. Across a switch the tree can see up to 8 fewer edges than the
 receiver counts on its own clocks. A receiver gap of 280 cycles therefore
 still gives the tree at least 272 edges, the busy time. The switch window
-(8 cycles before the change and 17 after it) fits in the gap, and a sweep
+(8 edges before the change and 17 after it) fits in the gap, and a sweep
 that is still running only pauses while the tree is stopped.
 
 The muxes never give a clock phase under 3.75 ns at a tile clock pin. This is
@@ -1192,11 +1203,17 @@ enable.
 In scan_shift, scan_mode is high and selects scan_clk on both trees and
 bypasses both reset synchronizers, so each reset is its port. To enter scan,
 you stop the functional clocks, assert rst_n and rd_rst_n, set scan_mode, start
-scan_clk and release both resets. The test muxes pass scan_clk after two of
-its edges. Every scan_out bit passes through an AND with scan_mode, so it is
-low outside test and never shows a register's power-up state; the top's own
-chains 0 and 1 are tied low in the RTL until they are stitched, and the
-stitching puts the same AND at their ends.
+scan_clk, release both resets, give at least three scan_clk edges with scan_en
+low, and then shift with scan_en high. The core test mux is reset by rst_n and
+the readout test mux by rd_rst_n, so no scan_clk edge reaches a tree while its
+reset is low. After the release each mux passes scan_clk from its third edge,
+or its fourth when a synchronizer flop resolves late. Each assertion of rst_n
+or rd_rst_n in shift stops the tree that it resets in the same way.
+
+Every scan_out bit passes through an AND with scan_mode, so it is low outside
+test and never shows a register's power-up state; the top's own chains 0 and
+1 are tied low in the RTL until they are stitched, and the stitching puts the
+same AND at their ends.
 
 Release 1.1 ECO
 ===============
@@ -1510,9 +1527,9 @@ reaches it within 4 of its own cycles after that. Back to short range this is
 up to 9.25 cycles of hclk_a, so the new clock can first reach the tree on the
 10th hclk_a edge after the change (the 9th at 7.5 ns). Traffic must stay low
 for 8 cycles after that edge. A receiver that cannot observe the tree
-therefore keeps fs_valid and every ts_valid low from 8 cycles of the old clock
-before the change until 18 cycles of the new clock after it, one more than in
-release 1.2.
+therefore keeps fs_valid and every ts_valid low at the last 8 edges of the
+old clock before the change and at the first 18 edges of the new clock after
+it, one more than in release 1.2. The next edge may carry a word.
 
 The tree loses at most 7 edges across a switch, because at most 9 edges of
 the new clock come before it arrives and at least 2 edges of the old clock

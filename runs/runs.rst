@@ -240,3 +240,6 @@ Each record is a file under runs/, named in the last column.
    * - Tile run 9, top run 13 and ECO top runs 1 and 2
      - Release 1.2 rebuilt at 934f319, byte for byte as at b96ee59
      - runs/release_1.2_rebuild_934f319.txt
+   * - None (RTL read, one bench not kept)
+     - Bounds on the bank hand-back, the link reset, counting after rst_n and scan entry, behind the interface text
+     - runs/reset_readout_bounds.rst
